@@ -31,6 +31,46 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_
   -verbose
 progress "routed"
 
+# Repair on the routed parasitics
+# Slew, capacitance and fanout first, with the case analysis on scan_en lifted as at placement, so that its net to
+# every scan flop is buffered. Then setup at the slow corner and hold at both, with the HB delay cells freed for
+# hold alone. Each repair is legalised and its nets routed again.
+source $::env(FLOW_DIR)/scripts/fence.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+proc reroute_repairs {} {
+  global_route -start_incremental
+  adopt_fenced_cells
+  detailed_placement
+  global_route -end_incremental
+}
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+reroute_repairs
+progress "design repaired"
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+reroute_repairs
+
+# Repair the slews that the hold buffers and rerouting brought
+# A 10% margin leaves room for the detailed route's longer wires.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+reroute_repairs
+check_placement -verbose
+progress "timing repaired, $hold_buffers hold buffers"
+
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # Report timing on the routed parasitics
@@ -45,6 +85,7 @@ foreach corner {ss ff} {
     [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+puts $report "hold buffers $hold_buffers"
 close $report
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.txt

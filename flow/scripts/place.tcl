@@ -8,6 +8,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Give every tie load a tie cell of its own
+# A constant crossing a kept module boundary reaches many gates: one tie cell drove 83 register file inputs with
+# 356 ps of slew at global route, which repair_design leaves alone on a tie net.
+foreach tie [list $::env(SYNTH_TIELO) $::env(SYNTH_TIEHI)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # Buffer the ports
