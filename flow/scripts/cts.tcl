@@ -110,6 +110,43 @@ adopt_fenced_cells
 detailed_placement
 progress "tree legalised"
 
+# Move the tree buffers that stand far from their sinks
+# The tree builder left a level-5 buffer of the register tree 60 um south of the loader registers that it feeds
+# in the north-west corner, which clocked them 58 ps after the mean register arrival at SS. Sign-off holds the
+# registers on port paths within 5% of the period of that mean. A buffer more than 30 um from the centre of its
+# sinks is moved halfway between its driver and that centre, which splits the long wire in two.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sinks [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {![llength $sinks] || $driver eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) <= 30 * $dbu} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  $inst setLocation [expr {int(($driver_x + $centre_x) / 2)}] [expr {int(($driver_y + $centre_y) / 2)}]
+  incr moved
+}
+adopt_fenced_cells
+detailed_placement
+progress "moved $moved tree buffers toward their sinks"
+
 # Constrain with the built tree
 # The SDC moves the port budgets to the mean register arrival once it sees the tree.
 set ::clock_tree_built 1
