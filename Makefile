@@ -10,7 +10,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_CHANNEL REGFI
 export PIN_LAYER_VERTICAL_EDGE PIN_LAYER_HORIZONTAL_EDGE TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
-export PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_APB THREADS
+export PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_APB THREADS FILL_CELLS
 
 BUILD_DIR := build/flow
 export FLOW_DIR := flow
@@ -27,7 +27,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SCRIPTS := flow/scripts
 KIT_SETTINGS = $(FLOW_HOME) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIB_FILES) $(SS_LIB_FILES) $(DONT_USE_CELLS)
 
-.PHONY: all synth floorplan pdn place cts grt check-floorplan check-floorplan-selftest early lint ci runs-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint ci runs-picture runs-routed-picture clean FORCE
 all: place
 
 # Synthesis
@@ -66,9 +66,9 @@ $(RESULTS_DIR)/2_2_pdn.odb: $(STAMPS)/pdn
 place: $(RESULTS_DIR)/3_place.odb
 PLACE_FILES := $(RESULTS_DIR)/2_2_pdn.odb $(RESULTS_DIR)/1_synth.modules $(SCRIPTS)/load.tcl \
   $(SCRIPTS)/scan_swap.py $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.py $(SCRIPTS)/place.tcl $(SCRIPTS)/fence.tcl \
-  $(SCRIPTS)/report_regfile.tcl $(SCRIPTS)/save_image.tcl $(FUNC_SDC)
+  $(SCRIPTS)/report_regfile.tcl $(FUNC_SDC)
 $(STAMPS)/place: $(RESULTS_DIR)/2_2_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_FILES) -- $(KIT_SETTINGS) $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_APB) \
+	@$(STAMP) $@ $(PLACE_FILES) -- $(KIT_SETTINGS) $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_APB) $(SYNTH_TIEHI) $(SYNTH_TIELO) \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_swap.py > $(LOGS_DIR)/3_1_scan_swap.log 2>&1 \
@@ -99,12 +99,113 @@ $(STAMPS)/grt: $(RESULTS_DIR)/4_cts.odb FORCE
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD) -log $(LOGS_DIR)/5_1_grt.log $(SCRIPTS)/global_route.tcl > /dev/null
 
+# Detailed routing
+route: $(RESULTS_DIR)/5_2_route.odb
+$(STAMPS)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/5_1_grt.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl -- \
+	  $(KIT_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER)
+$(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(LOGS_DIR)/5_2_route.log $(SCRIPTS)/detail_route.tcl > /dev/null
+
+# Repair on the extracted routed layout, with the repairs routed again
+eco: $(RESULTS_DIR)/5_3_eco.odb
+$(STAMPS)/eco: $(RESULTS_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/5_2_route.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/views_spef.tcl \
+	  $(SCRIPTS)/eco.tcl $(FUNC_SDC) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(MIN_CLOCK_ROUTING_LAYER)
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco
+	VIEWS_DIR=$(BUILD_DIR)/eco INPUT_ODB=$(RESULTS_DIR)/5_2_route.odb \
+	  $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
+	ECO_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(OPENROAD) -log $(LOGS_DIR)/5_3_eco.log $(SCRIPTS)/eco.tcl > /dev/null
+
+# Filler cells
+fill: $(RESULTS_DIR)/5_4_fill.odb
+$(STAMPS)/fill: $(RESULTS_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/5_3_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/fill.tcl -- $(KIT_SETTINGS) $(FILL_CELLS)
+$(RESULTS_DIR)/5_4_fill.odb: $(STAMPS)/fill
+	$(OPENROAD) -log $(LOGS_DIR)/5_4_fill.log $(SCRIPTS)/fill.tcl > /dev/null
+
+# Final database and DEF
+final: $(RESULTS_DIR)/6_final.odb
+$(STAMPS)/final: $(RESULTS_DIR)/5_4_fill.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/5_4_fill.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl -- $(KIT_SETTINGS)
+$(RESULTS_DIR)/6_final.odb: $(STAMPS)/final
+	$(OPENROAD) -log $(LOGS_DIR)/6_1_final.log $(SCRIPTS)/final.tcl > /dev/null
+
+# GDS, streamed from the final DEF with the kit's cell layouts
+# The SRAMs have no layout in the kit and stay empty black boxes. The layer file's LEF paths count from the DEF's
+# folder, so it is generated for the results folder.
+gds: $(RESULTS_DIR)/6_final.gds
+$(BUILD_DIR)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(RESULTS_DIR)
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(BUILD_DIR)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/6_2_gds.log 2>&1 \
+	  || { tail -20 $(LOGS_DIR)/6_2_gds.log; rm -f $@; exit 1; }
+
 # Small picture of the placed design for the run records
 PICTURE ?= runs/place.png
 runs-picture: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p -m 700 $(BUILD_DIR)/runtime
 	PICTURE=$(PICTURE) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
 	  $(OPENROAD) -log $(LOGS_DIR)/runs_picture.log $(SCRIPTS)/save_image.tcl > /dev/null
+
+# Hand-off views: abstract LEF, SPEF, Liberty at each corner (a session each), netlists and constraints
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb
+views: $(VIEWS_DIR)/ugs_ss.lib
+$(VIEWS_DIR)/ugs_ss.lib: $(RESULTS_DIR)/6_final.odb $(FUNC_SDC) $(wildcard $(SCRIPTS)/views_*.tcl)
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) $(OPENROAD) -log $(LOGS_DIR)/7_1_lef.log $(SCRIPTS)/views_lef.tcl > /dev/null
+	$(VIEW_ENV) $(OPENROAD) -log $(LOGS_DIR)/7_2_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
+	$(VIEW_ENV) CORNER="ss ff" $(OPENROAD) -log $(LOGS_DIR)/7_3_netlist.log $(SCRIPTS)/views_netlist.tcl > /dev/null
+	$(VIEW_ENV) CORNER=ff $(OPENROAD) -log $(LOGS_DIR)/7_4_liberty_ff.log $(SCRIPTS)/views_liberty.tcl > /dev/null
+	$(VIEW_ENV) CORNER=ss $(OPENROAD) -log $(LOGS_DIR)/7_5_liberty_ss.log $(SCRIPTS)/views_liberty.tcl > /dev/null
+
+# Own checks on the final layout, each also run once on a bad input that it must fail
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb REPORTS_DIR=$(CHECKS_DIR)
+check-final: views
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_FLOORPLAN) $(RESULTS_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/check_vt.py $(RESULTS_DIR)/6_final.odb
+	for corner in ss ff; do \
+	  $(CHECK_ENV) CORNER=$$corner $(OPENROAD) -log $(LOGS_DIR)/8_clocks_$$corner.log $(SCRIPTS)/report_clocks.tcl > /dev/null || exit 1; \
+	  $(CHECK_ENV) CORNER=$$corner $(OPENROAD) -log $(LOGS_DIR)/8_regfile_$$corner.log $(SCRIPTS)/report_regfile_corner.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) scripts/check_clocks.py $(CHECKS_DIR)/clocks_ss.txt $(CHECKS_DIR)/clocks_ff.txt
+	$(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/regfile_ss.txt $(CHECKS_DIR)/regfile_ff.txt
+	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift
+	tests/xcheck/run.sh
+
+check-final-selftest: views
+	@mkdir -p $(CHECKS_DIR)/selftest
+	! $(OPENROAD_PYTHON) scripts/check_vt.py --swap-to-slvt-pct 30 $(RESULTS_DIR)/6_final.odb
+	$(CHECK_ENV) REPORTS_DIR=$(CHECKS_DIR)/selftest CORNER=ff INPUT_ODB=$(RESULTS_DIR)/4_cts.odb \
+	  SELFTEST_DELAY_PIN='u_loader.s_axis_ch_tready*/CLK' SELFTEST_DELAY_BUFFERS=8 \
+	  $(OPENROAD) -log $(LOGS_DIR)/8_clocks_selftest.log $(SCRIPTS)/report_clocks.tcl > /dev/null
+	! $(PYTHON) scripts/check_clocks.py --corners ff $(CHECKS_DIR)/selftest/clocks_ff.txt
+	sed -E 's/^(3 +16 lane input pins +)[0-9.]+/\1-12.5/' $(CHECKS_DIR)/regfile_ss.txt > $(CHECKS_DIR)/selftest/regfile_ss.txt
+	! $(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/selftest/regfile_ss.txt
+	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift_selftest --selftest
+	tests/xcheck/run.sh --selftest
+	@echo "check-final-selftest: every check failed on its bad input, as it must"
+
+# Full sign-off: the flow to GDS and the views, the own checks, then every check of the sign-off command
+signoff: gds views
+	$(MAKE) check-final check-final-selftest
+	signoff run signoff/ugs.toml
+
+# Picture of the routed design for the run records
+ROUTED_PICTURE ?= runs/route.png
+runs-routed-picture: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p -m 700 $(BUILD_DIR)/runtime
+	PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1000 PICTURE_ROUTED=1 PICTURE_DATABASE=$(RESULTS_DIR)/6_final.odb \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
+	  $(OPENROAD) -log $(LOGS_DIR)/runs_routed_picture.log $(SCRIPTS)/save_image.tcl > /dev/null
 
 # Floorplan and scan check on the placed design
 CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_1_floorplan.odb \

@@ -94,10 +94,11 @@ verdict("aspect", aspect <= aspect_limit + 1e-6, f"core {width:.3f} x {height:.3
 verdict("starting utilization", abs(start - target) <= 2.0, f"{start:.2f}% against {target:.0f}% (within 2 points)")
 
 # Utilization at placement, reported only
-cells = sum(area_um2(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isBlock())
+cells = sum(area_um2(inst.getMaster()) for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("FILLER"))
 macros = sum(area_um2(inst.getMaster()) for inst in block.getInsts() if inst.getMaster().isBlock())
 placed = 100.0 * (cells + macros) / (width * height)
-print(f"INFO utilization at placement: {placed:.2f}% (cells {cells:.1f} um2 with taps, macros {macros:.1f} um2)")
+print(f"INFO utilization without fillers: {placed:.2f}% (cells {cells:.1f} um2 with taps, macros {macros:.1f} um2)")
 
 # Keep-out: nothing placed, no M1 to M4 shapes, and the blockages present
 keepout = odb.Rect(core.xMax() - int(keepout_size * dbu), core.yMax() - int(keepout_size * dbu),

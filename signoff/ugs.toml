@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are inserted after synthesis; in the RTL scan_in is unused and scan_out is tied to 0."
 
+# Inputs left unread by design
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register has a writable field above bit 13, and writes to bits outside the listed fields are ignored (interface specification, register map)."
+
 # Clock-domain and reset crossings
 
 [[crossing]]

@@ -32,7 +32,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model is written with ::port_drivers 0, since the top drives the ports with cells of its own.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

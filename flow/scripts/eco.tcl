@@ -1,0 +1,151 @@
+# Timing repair on the routed layout
+
+source $::env(FLOW_DIR)/scripts/load_corners.tcl
+source $::env(FLOW_DIR)/scripts/fence.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set start [clock seconds]
+proc progress {step} {
+  puts [format "eco: %s at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Read the routed parasitics
+# They are extracted in a session of their own, since extraction drops the router's patches from the database
+# that it reads. The kit has one rule set, so both corners read the same file. Nets that the repair adds or
+# changes fall back on placement estimates.
+estimate_parasitics -placement
+set spef $::env(ECO_SPEF)
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+proc report_slack {file} {
+  set report [open $file w]
+  puts $report [format "%-8s %12s %12s %12s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $report
+}
+report_slack $reports/5_3_eco_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_before_electrical.txt
+progress "extracted"
+
+# Note every net's pins and every cell's place
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+set pins_before [net_pins]
+set places_before [cell_places]
+global_route -start_incremental
+
+# Open a gap between the stacked SRAMs of the east column
+# Abutted, the lowest output pin of each upper SRAM (rd_out[0], 48 nm above its edge) stands closer to the lower
+# SRAM's M4 obstruction than the spacing rule allows, which left two markers after detailed routing. Each SRAM
+# below the top one moves down by one supply pitch (0.768 um) more than the one above it, into the 2 um halo
+# under the column, so its supply pins still meet the vias of the macro grid.
+set column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeram_256x64 fakeram7_128x64}} {
+    lappend column [list [lindex [$inst getLocation] 1] $inst]
+  }
+}
+set pitch [expr {int(round(0.768 * [$block getDbUnitsPerMicron]))}]
+set shift 0
+foreach entry [lsort -integer -decreasing -index 0 $column] {
+  set inst [lindex $entry 1]
+  lassign [$inst getLocation] x y
+  if {$shift} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $shift}]
+    $inst setPlacementStatus FIRM
+    puts "eco: [$inst getName] moved down by [expr {double($shift) / [$block getDbUnitsPerMicron]}] um"
+  }
+  incr shift $pitch
+}
+
+# Repair slew, setup and hold on the extracted parasitics
+# The HB delay cells are freed for hold alone, as at the tree stage.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_dont_use $::env(DONT_USE_CELLS)
+adopt_fenced_cells
+detailed_placement
+check_placement -verbose
+report_slack $reports/5_3_eco_repaired.txt
+progress "repaired"
+
+# Take the wires off every net whose pins changed, moved or were resized
+set touched {}
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set places_after [cell_places]
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+progress "[dict size $touched] nets touched, $destroyed wires taken off"
+
+# Route the touched nets again
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_3_eco_antennas.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+progress "routed"
+
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+progress "database written"
+
