@@ -119,9 +119,12 @@ $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	ECO_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(OPENROAD) -log $(LOGS_DIR)/5_3_eco.log $(SCRIPTS)/eco.tcl > /dev/null
 
 # Filler cells
+# They go on the detailed route itself until the ECO stage routes clean (it stops with DRT-1231 today).
+FILL_INPUT ?= $(RESULTS_DIR)/5_2_route.odb
+export FILL_INPUT
 fill: $(RESULTS_DIR)/5_4_fill.odb
-$(STAMPS)/fill: $(RESULTS_DIR)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/5_3_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/fill.tcl -- $(KIT_SETTINGS) $(FILL_CELLS)
+$(STAMPS)/fill: $(FILL_INPUT) FORCE
+	@$(STAMP) $@ $(FILL_INPUT) $(SCRIPTS)/load.tcl $(SCRIPTS)/fill.tcl -- $(KIT_SETTINGS) $(FILL_CELLS)
 $(RESULTS_DIR)/5_4_fill.odb: $(STAMPS)/fill
 	$(OPENROAD) -log $(LOGS_DIR)/5_4_fill.log $(SCRIPTS)/fill.tcl > /dev/null
 

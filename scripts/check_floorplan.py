@@ -31,6 +31,7 @@ with open(arguments.config) as config:
 target = float(settings["CORE_UTILIZATION"])
 keepout_size = float(settings["KEEPOUT_SIZE"])
 channel_gap = float(settings["MACRO_CHANNEL"])
+row_halo = float(settings["MACRO_ROW_HALO"])
 aspect_limit = float(settings["CORE_ASPECT"])
 
 
@@ -128,14 +129,36 @@ for net in block.getNets():
         routed_nets.append(net.getName())
 verdict("keep-out supply grid", supply_shapes == 0, f"{supply_shapes} supply shapes on M1 to M4")
 
-# Signal wiring is judged once the design is routed, by the wire's extent
+# Signal wiring on M1 to M4 is judged once the design is routed, segment by segment
+def low_segments(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, last = None, None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer, last = decoder.getLayer(), None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            if last is not None and layer is not None and layer.getName() in low_layers:
+                yield odb.Rect(min(last[0], point[0]), min(last[1], point[1]),
+                               max(last[0], point[0]), max(last[1], point[1]))
+            last = point
+
+
+def touches(rect, box):
+    return rect.xMin() < box.xMax() and rect.xMax() > box.xMin() and \
+        rect.yMin() < box.yMax() and rect.yMax() > box.yMin()
+
+
 crossing = []
 for name in routed_nets:
-    extent = block.findNet(name).getWire().getBBox()
-    if extent is not None and overlap(extent, keepout) > 0:
+    if any(touches(segment, keepout) for segment in low_segments(block.findNet(name).getWire())):
         crossing.append(name)
 verdict("keep-out signal wiring", not crossing,
-        f"{len(routed_nets)} routed nets, {len(crossing)} with wiring over the keep-out {crossing[:3]}")
+        f"{len(routed_nets)} routed nets, {len(crossing)} with M1 to M4 wiring over the keep-out {crossing[:3]}")
 
 blockage = any(covers(b.getBBox(), keepout) for b in block.getBlockages())
 obstructed = {obs.getBBox().getTechLayer().getName() for obs in block.getObstructions()
@@ -164,10 +187,13 @@ column = sorted([inst for inst in macro_list if inst.getMaster().getName() in ("
                 key=lambda inst: -inst.getBBox().yMax())
 east = all(inst.getBBox().xMax() == core.xMax() for inst in column)
 facing_west = all(inst.getOrient() == "R0" for inst in column)
-stacked = all(column[i].getBBox().yMin() == column[i + 1].getBBox().yMax() for i in range(len(column) - 1))
+# Stacked with no gap, or with one supply pitch (0.768 um) once the routed layout has opened them for pin access
+column_gaps = [um(column[i].getBBox().yMin() - column[i + 1].getBBox().yMax()) for i in range(len(column) - 1)]
+stacked = all(abs(gap) < 1e-3 or abs(gap - 0.768) < 1e-3 for gap in column_gaps)
 below = bool(column) and column[0].getBBox().yMax() <= keepout.yMin()
 verdict("east SRAM column", len(column) == 3 and east and facing_west and stacked and below,
-        f"flush east {east}, pins west (R0) {facing_west}, abutted {stacked}, below keep-out {below}")
+        f"flush east {east}, pins west (R0) {facing_west}, gaps {[round(g, 3) for g in column_gaps]} um, "
+        f"below keep-out {below}")
 
 # Gaps between macros, and between macros and the core edge, are 0 or at least the channel width
 bad_gaps = []
@@ -185,9 +211,11 @@ for index, first in enumerate(macro_list):
             gap = um(max(b.yMin() - a.yMax(), a.yMin() - b.yMax()))
         else:
             continue
-        if 0 < gap < channel_gap - 1e-3:
+        # A gap narrower than both row halos holds no row, so it needs no taps
+        if 2 * row_halo - 1e-3 <= gap < channel_gap - 1e-3:
             bad_gaps.append(f"{first.getName()} to {second.getName()} {gap:.3f}")
-verdict("macro gaps", not bad_gaps, f"gaps under {channel_gap} um: {bad_gaps[:4]}")
+verdict("macro gaps", not bad_gaps,
+        f"gaps under {channel_gap} um (from {2 * row_halo} um between macros): {bad_gaps[:4]}")
 
 # Pins: each group on its edge, on M1 to M7
 column_south = min(inst.getBBox().yMin() for inst in column) if column else core.yMax()
@@ -245,7 +273,7 @@ with open(arguments.modules) as module_map:
 
 
 def is_buffer(inst):
-    return re.match(r"BUF", inst.getMaster().getName()) is not None
+    return re.match(r"BUF|HB", inst.getMaster().getName()) is not None
 
 
 def sinks(net, seen=None):

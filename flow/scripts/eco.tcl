@@ -92,6 +92,24 @@ foreach entry [lsort -integer -decreasing -index 0 $column] {
   incr shift $pitch
 }
 
+# Delay scan_en at its port
+# The flow times the func mode alone, where scan_en is held at 0. In shift, scan_en is timed against both clocks
+# from the mean pclk arrival, which is 300 ps ahead of the clk registers, and its buffer tree reached their SE pins
+# 273 ps too early at SS and 159 ps at FF. Eight HB4 delay cells (about 30 ps each at FF and 55 at SS) go between the
+# port and its buffer tree, which the 4 ns shift budget easily allows.
+set scan_en_loads [[$block findNet scan_en] getITerms]
+if {[llength $scan_en_loads] != 1} {
+  error "scan_en drives [llength $scan_en_loads] pins, expected its port buffer alone"
+}
+set scan_en_buffer [[lindex $scan_en_loads 0] getInst]
+lassign [$scan_en_buffer getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+for {set index 0} {$index < 8} {incr index} {
+  insert_buffer -net [get_nets scan_en] -buffer_cell HB4xp67_ASAP7_75t_L \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index
+}
+
 # Repair slew, setup and hold on the extracted parasitics
 # The HB delay cells are freed for hold alone, as at the tree stage.
 unset_case_analysis [get_ports scan_en]

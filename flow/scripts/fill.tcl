@@ -1,7 +1,7 @@
 # Filler cells
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+read_db $::env(FILL_INPUT)
 
 # Fill every row gap
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to the routed wires.
