@@ -206,7 +206,7 @@ signoff: gds views
 ROUTED_PICTURE ?= runs/route.png
 runs-routed-picture: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p -m 700 $(BUILD_DIR)/runtime
-	PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1000 PICTURE_ROUTED=1 PICTURE_DATABASE=$(RESULTS_DIR)/6_final.odb \
+	PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=600 PICTURE_ROUTED=1 PICTURE_DATABASE=$(RESULTS_DIR)/6_final.odb \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
 	  $(OPENROAD) -log $(LOGS_DIR)/runs_routed_picture.log $(SCRIPTS)/save_image.tcl > /dev/null
 

@@ -4,6 +4,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verdict import failures, verdict  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", help="clocks_CORNER.txt from report_clocks.tcl, one for each corner")
 parser.add_argument("--corners", default="ss,ff", help="corners that must be reported, separated by commas")
@@ -12,15 +15,6 @@ parser.add_argument("--window-pct", type=float, default=5.0, help="port register
 parser.add_argument("--window-ps", type=float, default=30.0, help="port register window, ps")
 parser.add_argument("--max-spread-ps", type=float, help="largest register spread of any clock, ps")
 arguments = parser.parse_args()
-
-failures = []
-
-
-def verdict(item, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
-    if not passed:
-        failures.append(item)
-
 
 # Read the reports
 corners = {}

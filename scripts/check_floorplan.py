@@ -1,9 +1,13 @@
 # Floorplan and scan check
 import argparse
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verdict import failures, verdict  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="database after the floorplan stage")
@@ -11,15 +15,6 @@ parser.add_argument("--placed", required=True, help="database after placement")
 parser.add_argument("--config", required=True, help="flow settings")
 parser.add_argument("--modules", required=True, help="instance paths of the synthesized modules")
 arguments = parser.parse_args()
-
-failures = []
-
-
-def verdict(item, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
-    if not passed:
-        failures.append(item)
-
 
 # Read the flow settings
 settings = {}

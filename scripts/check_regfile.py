@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verdict import failures, verdict  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", help="regfile_CORNER.txt from report_regfile_corner.tcl, or 3_place_regfile.txt")
 parser.add_argument("--read-ports", type=int, default=9, help="read ports that must be reported")
@@ -12,15 +15,6 @@ parser.add_argument("--max-fill", type=float, default=float(os.environ.get("REGF
                     help="largest share of the fence that the register file cells may take")
 parser.add_argument("--max-area-um2", type=float, help="largest register file area, in place of the fence fill")
 arguments = parser.parse_args()
-
-failures = []
-
-
-def verdict(item, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
-    if not passed:
-        failures.append(item)
-
 
 for path in arguments.reports:
     if not os.path.isfile(path):

@@ -1,16 +1,5 @@
 # Extracted parasitics
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set_thread_count $::env(THREADS)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-
-set input_odb $::env(INPUT_ODB)
-if {![file exists $input_odb]} {
-  error "database $input_odb does not exist"
-}
-read_db $input_odb
+source $::env(FLOW_DIR)/scripts/views_database.tcl
 
 # Refuse a database without detailed routing
 # Extraction reads the detailed wires alone, and a net without them would be written with no parasitics.
