@@ -92,7 +92,7 @@ The chip grid's drop to those pins adds to it, and the SoC's budget for the rail
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database.
+``make gds views`` builds every view from the final routed database into ``build/flow/results`` and ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +103,15 @@ The Makefile builds every view from the final routed database.
    * - GDS
      - the layout of ``ugs``
    * - LEF
-     - outline, pins and routing obstructions
+     - outline, pins, and every layer up to M7 covered whole, except the keep-out on M1 to M4
    * - Liberty
-     - the timing model of the block at SS and at FF, in the ``func`` mode
+     - the timing model of the block at SS and at FF, in the ``func`` mode, each written with that corner's views alone and without driving cells on the ports
    * - Netlist
      - the final Verilog netlist with scan inserted
    * - SPEF
-     - the block's extracted parasitics
+     - the block's extracted parasitics, from the kit's one set of extraction rules
    * - SDC
-     - one set of constraints for each mode, ``func`` and ``shift``
+     - the ``func`` constraints as the final session read them; the ``shift`` constraints are ``flow/constraints/shift.sdc``
 
 The SRAM macros of the kit have typical-only timing views.
 Every timing figure that passes through an SRAM, in the Liberty view and in the reports, is therefore an estimate.

@@ -423,6 +423,16 @@ The effect of each reset at the ports and its minimum length are given in *UGS i
 Clock gates are ``ICGx1`` cells behind ``ugs_clock_gate``, with the test enable on ``scan_en``.
 Each register file entry, lane accumulator set and group mask has a separate clock gate.
 
+The ``clk`` tree is rooted at the ``clk`` pin in the middle of the south edge.
+It uses LVT ``BUFx12`` for the root and trunk and ``BUFx8`` at the leaves, and it routes on M4 to M7.
+The tree is built with clock wires estimated on M5 (19 mohm/um), because the kit's default estimate of 51 mohm/um makes the tree deeper than the routed wires need.
+The SRAM clock pins are taken off the clock net before the tree is built.
+Each SRAM is then hung on the register tree through a ``BUFx12`` of its own, placed at the nearest ungated register and fed from two levels above that register's leaf, so that the SRAM is clocked with the registers it exchanges data with.
+The 287 clock gates are balanced against the ungated registers by the tree builder.
+A tree buffer that stands more than 30 um from the centre of its sinks is moved halfway between its driver and that centre, because one long wire to the loader's corner clocked the channel stream registers outside the port window.
+``pclk`` has a tree of its own for its 74 registers.
+``flow/scripts/report_clocks.tcl`` and ``scripts/check_clocks.py`` report the insertion delay and skew of each clock at each corner, overall and at the port registers.
+
 Scan is muxed-D with ASAP7 ``SDFH`` flops, which are swapped and stitched by the flow's OpenDB scripts.
 There are nine chains.
 ``scan_in[7:0]`` to ``scan_out[7:0]`` are on ``clk`` and ``scan_in[8]`` to ``scan_out[8]`` is on ``pclk``.

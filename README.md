@@ -8,47 +8,72 @@ up to 16 users, and sends the group lists on a 32-bit AXI4-Stream. It has about 
 SRAM macros. The design is described in `doc/specification.rst` and its ports and registers in
 `doc/interface.rst`.
 
-<img src="runs/place-4.png" width="320" alt="Placed layout of ugs">
+<img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: placed, not routed and not signed off.** The flow reaches placement at 1,111 ps with positive slack at
-SS, and its clock-tree and global-route stages run with zero overflow. Detailed routing, GDS and the full
-sign-off run are still to come.
+**Status: routed to GDS, sign-off OPEN.** The flow runs from RTL to GDS and the hand-off views at 1,111 ps.
+The full sign-off run on the routed layout passes every check except three, which are listed under What is open
+and in `signoff/pending`. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit d4b06bf (flow c8c3e55): the bench through `signoff run --only
-lock,design,bench,coverage,mutants`, and the layout from run place-4 in `runs/`. Slacks at placement have ideal
-clocks, and any slack that reaches an SRAM rests on its typical-only view and is an estimate.
+Figures come from the runs named in `runs/`, on the RTL and flow of the commit given there. Any slack that
+reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) at SS with OCV | setup WNS +93.1 ps at placement, +55.4 ps after the tree, +28.7 ps at global route; TNS 0 | place-4, cts-5, grt-4 |
-| Hold | 8 ps uncertainty, SS and FF | +7.6 ps at FF after the tree; -8.5 ps at FF at global route (8 endpoints) | cts-5, grt-4 |
-| APB clock | 100 MHz, asynchronous | constrained; early sign-off passes | place-4 |
-| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1, workload run |
-| Size | 104,000 cells at most (planned 52,000) | 69,325 synthesized, 70,564 placed with taps | place-4 |
-| Outline | aspect at most 1.2, 53% starting utilization | 160.7 x 192.2 um core, aspect 1.196, 52.97% (54.68% placed) | place-4 |
-| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 grid, M1-M4 obstructions | place-4, `make check-floorplan` |
-| Layers | signals on M1 to M7 | global routes on M2 to M7, overflow 0; no detailed routing yet | grt-4 |
-| Vt mix | SLVT at most 28% of cells | 0% | place-4 |
-| Register file | flops and muxes in one region | 9,127 cells, 1,572.4 um2; read ports +326 to +550 ps | place-4 |
-| IR drop | 3% per rail, static | not run | |
-| Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | bench-1 |
+| Core clock | 900 MHz (1,111 ps) at SS with OCV | setup WNS +57.0 ps at SS in sign-off (func), TNS 0; +345 ps at FF | route-2 |
+| Hold | 8 ps uncertainty, every corner | func: +13.7 ps SS, +9.1 ps TT, +4.1 ps FF. shift: -273.4 ps at SS on `scan_en` to the SE pins (open) | route-2 |
+| APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-2 |
+| Clock tree | port registers within 5% of the period of the mean arrival | clk insertion 336.9 to 397.9 ps at SS (mean 367.3), port registers at most +30.3 ps from the mean (limit 55.6), clock-pin slew 32.8 ps at TT | route-2, `make check-final` |
+| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
+| Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized, 72,320 placed cells in the final layout | route-2 |
+| Outline | aspect at most 1.2, 53% starting utilization | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um, 52.97% at floorplan, 57.2% final | route-2 |
+| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid, M1-M4 obstructions | route-2, `make check-final` |
+| Layers | signals on M1 to M7 | M2 to M7, 535,310 um of wire, 830,040 vias | route-2 |
+| Routing | no DRC marker | 2 router markers at the abutted east SRAMs (open); KLayout deck clean | route-2 |
+| Vt mix | SLVT at most 28% of cells | 0.25% | route-2, `scripts/check_vt.py` |
+| Register file | flops and muxes in one region | 9,254 cells, 1,578.0 um2 (limit 1,827.1); worst read port +227.8 ps at SS | route-2, `make check-final` |
+| Power | reported | 53.6 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-2 |
+| IR drop | 3% per rail, static | 0.78% VDD, 0.67% VSS (estimate, same SRAM power) | route-2 |
+| LVS, antennas, grid | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-2 |
+| Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | bench-1, route-2 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | bench-1 |
+
+## RTL freeze
+
+The RTL is frozen at commit d4b06bf, the RTL that every run since place-4 was built from. Scan, the clock
+tree, routing and the full sign-off run called for no RTL change. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in `runs/`.
 
 ## What is open
 
-Detailed routing, extraction, power, IR drop, DRC, LVS, the hand-off views and the full `signoff run
-signoff/ugs.toml` are not done yet. FF hold misses by 8.5 ps at global route, with no repair after routing yet.
-Synthesis does not give the same netlist for every fresh build of one commit, which moved placed setup slack by
-about 20 ps (place-4 and place-4b). `signoff/pending` lists every sign-off check that fails
-today with its reason. The RTL is not frozen.
+The last full sign-off run, `signoff run signoff/ugs.toml` on route-2 (commit 75727e2, recorded in
+`runs/signoff.csv`), is OPEN: every check passes except the three rows of `signoff/pending`.
+
+- Routing: two M4 spacing markers where the SRAMs of the east column abut, because the lowest output pin of each
+  upper SRAM lies 48 nm above its edge.
+- Shift-mode hold: `scan_en` reaches the SE pins of the `clk` registers up to 273 ps too early at SS. The flow
+  times the `func` mode alone, where `scan_en` is held at 0.
+- Slew: 19 to 51 SE pins on the `scan_en` tree are at up to 346.5 ps against 320 ps.
+
+The `eco` stage (`make eco`) addresses all three. It opens the column by one supply pitch, puts eight delay cells
+at the `scan_en` port and repairs the slews on the extracted layout. Its detailed route stopped with DRT-1231 (pins
+without access points on nets it had not touched), so the flow fills the detailed route directly until the ECO
+routes clean (`FILL_INPUT`).
+
+Other weaknesses:
+
+- Synthesis does not give the same netlist on every fresh build of one commit, which moved placed setup slack by
+  about 20 ps (place-4 and place-4b).
+- Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
+- 2,994 hold buffers, most on the scan paths, are in the layout.
+- LANES 6 and 7 are only elaborated and linted, never simulated.
 
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the project's sign-off, configured in
-`signoff/ugs.toml`), OpenROAD with its Python, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, and
-Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flow scripts' platform
+`signoff/ugs.toml`), OpenROAD with its Python, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout
+0.30 (GDS), and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flow scripts' platform
 (`$FLOW_HOME/platforms/asap7`); no kit file is copied here. `build/` holds every result and is never committed.
 
 The test command is `make ci`. It runs the reference model's self-test, lint at LANES 6, 7 and 8, the four-state
@@ -58,12 +83,20 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 
 | Command | Result |
 |---|---|
-| `make synth floorplan pdn place cts grt` | the flow stages, each redone only when its inputs' content changes |
+| `make synth floorplan pdn place cts grt` | the flow to global route, each stage redone only when its inputs' content changes |
+| `make route eco fill final gds` | detailed route, the ECO on the extracted routed layout, fill, final database and GDS |
+| `make views` | abstract LEF, SPEF, Liberty at SS and FF, netlists and SDC in `build/flow/views` |
+| `make check-final` | own checks on the final layout: floorplan and scan, Vt mix, clock arrivals at the port registers, register file, scan shift through every chain, four-state simulation |
+| `make check-final-selftest` | each of those checks run on a bad input, which it must fail |
+| `make signoff` | the flow to GDS and the views, both own-check targets, then `signoff run signoff/ugs.toml` |
 | `make check-floorplan` | utilization, keep-out, macros, pin edges, layers and scan chains of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make lint` | Verilator lint at LANES 6, 7 and 8 |
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
+
+From a clean checkout `make signoff` takes about three hours on 8 threads, most of it in detailed routing (83
+minutes, 27 GB) and the ECO's routing.
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
@@ -76,8 +109,8 @@ rewrites them in a build copy into forms with the same logic. The four-state che
 | `tb/` | the self-checking bench (`ugs_tb`) and the SRAM simulation models |
 | `model/` | the bit-exact reference model in Python |
 | `tests/` | generated test cases with their generator, and the four-state check |
-| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree and global route scripts, constraints by mode, settings |
-| `scripts/` | the floorplan and scan check and the CI script |
+| `flow/` | the flow's stage scripts from synthesis to GDS and the hand-off views, constraints by mode, settings |
+| `scripts/` | the own checks (floorplan and scan, Vt mix, clocks, register file, scan shift) and the CI script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
