@@ -66,7 +66,10 @@ Other weaknesses:
 - Synthesis does not give the same netlist on every fresh build of one commit, which moved placed setup slack by
   about 20 ps (place-4 and place-4b).
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
-- 2,994 hold buffers, most on the scan paths, are in the layout.
+- The tree stage adds 2,994 hold buffers. In cts-5, 2,766 of 3,124 sat on scan paths.
+- `make signoff` has not been run in one piece from a clean checkout. route-2 was built by the same make targets
+  in this build folder across restarts, with unchanged stage inputs between them.
+- The hand-off Liberty, LEF and SPEF have not been read back by a top level.
 - LANES 6 and 7 are only elaborated and linted, never simulated.
 
 ## Building and testing
@@ -95,8 +98,8 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
-From a clean checkout `make signoff` takes about three hours on 8 threads, most of it in detailed routing (83
-minutes, 27 GB) and the ECO's routing.
+On 8 threads, placement took about 15 minutes, the tree and global route about 3 minutes each, detailed
+routing 83 minutes (27 GB), GDS and views a few minutes, and the sign-off run 22 minutes (runs/route.rst).
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
