@@ -212,3 +212,13 @@ minutes on 8 cores and wrote ``runs/signoff.csv``::
 Its figures: setup slack +57.0 ps, hold slack -273.4 ps (shift), 53.6 mW, 535,310 um of wire, cell area
 10,181 um2, die 32,437 um2. DRC ran the flow's KLayout deck on 68 of the die's 340 windows. 29,167 markers in 16
 rules that stock blocks also break were not judged.
+
+ECO retry (eco-2)
+-----------------
+
+eco-2 also took the wires off every net of the 90 cells that touch a changed cell in its row (478 nets in all). It
+stopped at the same point after 50 minutes, with the same three pins and 1,515 markers left after the second
+iteration. The three flops are SDFHx1 cells at (52.4, 3.5), (64.7, 18.9) and (116.3, 163.4) um, far from the moved
+SRAMs (x from 146.1 um) and from each other, so neither the macro move nor the neighbourhood of the repairs
+explains them. Taking the wires off those three flops' nets, as the next step, has not been tried. The neighbour
+step was not kept in ``eco.tcl``.

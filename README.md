@@ -57,9 +57,9 @@ The last full sign-off run, `signoff run signoff/ugs.toml` on route-2 (commit 75
 - Slew: 19 to 51 SE pins on the `scan_en` tree are at up to 346.5 ps against 320 ps.
 
 The `eco` stage (`make eco`) addresses all three. It opens the column by one supply pitch, puts eight delay cells
-at the `scan_en` port and repairs the slews on the extracted layout. Its detailed route stopped with DRT-1231 (pins
-without access points on nets it had not touched), so the flow fills the detailed route directly until the ECO
-routes clean (`FILL_INPUT`).
+at the `scan_en` port and repairs the slews on the extracted layout. Its detailed route stopped twice with DRT-1231 on the
+same three scan pins of flops that it had not touched (eco-1 and eco-2 in `runs/route.rst`), so the flow fills the
+detailed route directly until the ECO routes clean (`FILL_INPUT`).
 
 Other weaknesses:
 
