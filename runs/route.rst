@@ -70,7 +70,7 @@ the whole ``clk`` spread at 90 ps. The clock path of ``u_loader.beat_data[62]`` 
 
 ``clkbuf_5_21__f_clk_regs`` stood at (26, 118) um and its 15 leaf buffers at y = 169 to 186 um, so a 60 um wire
 slowed every leaf it fed. Three changes were tried on a copy of the placed database, each measured right after
-the tree with the SDC's own arrival helper:
+the tree with the SDC's own arrival procedure:
 
 .. list-table::
    :header-rows: 1

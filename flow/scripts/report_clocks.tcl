@@ -26,7 +26,7 @@ if {[info exists ::env(SELFTEST_DELAY_PIN)]} {
 read_constraints
 
 # Measure the arrival at every register clock pin
-# The SDC's own helper gives the arrival, midway between early and late, that its port budgets count from.
+# The SDC's own procedure gives the arrival, midway between early and late, that its port budgets count from.
 # It leaves out clock gates and the SRAMs.
 source /opt/signoff/sdc.tcl
 set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
