@@ -6,7 +6,7 @@ export FLOW_HOME
 export DESIGN_NAME LANES CLOCK_PERIOD_PS RTL_FILES
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIB_FILES SS_LIB_FILES FF_LIB_FILES DONT_USE_CELLS
 export SYNTH_LIB_FILES SYNTH_DFF_LIB_FILE SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_TIEHI SYNTH_TIELO SYNTH_REPORT_UNITS
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_CHANNEL REGFILE_MODULE REGFILE_DENSITY
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_CHANNEL MACRO_COLUMN_GAP REGFILE_MODULE REGFILE_DENSITY
 export PIN_LAYER_VERTICAL_EDGE PIN_LAYER_HORIZONTAL_EDGE TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
@@ -46,7 +46,7 @@ FLOORPLAN_FILES := $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.modules $(SCR
   $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan.py $(SCRIPTS)/tapcell.tcl
 $(STAMPS)/floorplan: $(RESULTS_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ $(FLOORPLAN_FILES) -- $(KIT_SETTINGS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) \
-	  $(KEEPOUT_SIZE) $(MACRO_CHANNEL) $(REGFILE_MODULE) $(REGFILE_DENSITY) $(PIN_LAYER_VERTICAL_EDGE) \
+	  $(KEEPOUT_SIZE) $(MACRO_CHANNEL) $(MACRO_COLUMN_GAP) $(REGFILE_MODULE) $(REGFILE_DENSITY) $(PIN_LAYER_VERTICAL_EDGE) \
 	  $(PIN_LAYER_HORIZONTAL_EDGE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_ROW_HALO)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) -log $(LOGS_DIR)/2_1_floorplan.log $(SCRIPTS)/floorplan.tcl > /dev/null
@@ -111,16 +111,18 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/route
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(STAMPS)/eco: $(RESULTS_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(RESULTS_DIR)/5_2_route.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/views_spef.tcl \
-	  $(SCRIPTS)/eco.tcl $(FUNC_SDC) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(FUNC_SDC) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	VIEWS_DIR=$(BUILD_DIR)/eco INPUT_ODB=$(RESULTS_DIR)/5_2_route.odb \
 	  $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
 	ECO_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(OPENROAD) -log $(LOGS_DIR)/5_3_eco.log $(SCRIPTS)/eco.tcl > /dev/null
+	$(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route.log $(SCRIPTS)/eco_route.tcl > /dev/null || { \
+	  echo "eco: incremental detailed route failed, routing every net again"; \
+	  ECO_ROUTE_ALL=1 $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route_all.log $(SCRIPTS)/eco_route.tcl > /dev/null; }
 
 # Filler cells
-# They go on the detailed route itself until the ECO stage routes clean (it stops with DRT-1231 today).
-FILL_INPUT ?= $(RESULTS_DIR)/5_2_route.odb
+FILL_INPUT ?= $(RESULTS_DIR)/5_3_eco.odb
 export FILL_INPUT
 fill: $(RESULTS_DIR)/5_4_fill.odb
 $(STAMPS)/fill: $(FILL_INPUT) FORCE
@@ -198,9 +200,10 @@ check-final-selftest: views
 	@echo "check-final-selftest: every check failed on its bad input, as it must"
 
 # Full sign-off: the flow to GDS and the views, the own checks, then every check of the sign-off command
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: gds views
 	$(MAKE) check-final check-final-selftest
-	signoff run signoff/ugs.toml
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/ugs.toml
 
 # Picture of the routed design for the run records
 ROUTED_PICTURE ?= runs/route.png

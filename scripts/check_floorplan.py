@@ -26,6 +26,7 @@ with open(arguments.config) as config:
 target = float(settings["CORE_UTILIZATION"])
 keepout_size = float(settings["KEEPOUT_SIZE"])
 channel_gap = float(settings["MACRO_CHANNEL"])
+column_gap = float(settings["MACRO_COLUMN_GAP"])
 row_halo = float(settings["MACRO_ROW_HALO"])
 aspect_limit = float(settings["CORE_ASPECT"])
 
@@ -182,9 +183,8 @@ column = sorted([inst for inst in macro_list if inst.getMaster().getName() in ("
                 key=lambda inst: -inst.getBBox().yMax())
 east = all(inst.getBBox().xMax() == core.xMax() for inst in column)
 facing_west = all(inst.getOrient() == "R0" for inst in column)
-# Stacked with no gap, or with one supply pitch (0.768 um) once the routed layout has opened them for pin access
 column_gaps = [um(column[i].getBBox().yMin() - column[i + 1].getBBox().yMax()) for i in range(len(column) - 1)]
-stacked = all(abs(gap) < 1e-3 or abs(gap - 0.768) < 1e-3 for gap in column_gaps)
+stacked = all(abs(gap - column_gap) < 1e-3 for gap in column_gaps)
 below = bool(column) and column[0].getBBox().yMax() <= keepout.yMin()
 verdict("east SRAM column", len(column) == 3 and east and facing_west and stacked and below,
         f"flush east {east}, pins west (R0) {facing_west}, gaps {[round(g, 3) for g in column_gaps]} um, "

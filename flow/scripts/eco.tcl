@@ -67,57 +67,15 @@ set pins_before [net_pins]
 set places_before [cell_places]
 global_route -start_incremental
 
-# Open a gap between the stacked SRAMs of the east column
-# Abutted, the lowest output pin of each upper SRAM (rd_out[0], 48 nm above its edge) stands closer to the lower
-# SRAM's M4 obstruction than the spacing rule allows, which left two markers after detailed routing. Each SRAM
-# below the top one moves down by one supply pitch (0.768 um) more than the one above it, into the 2 um halo
-# under the column, so its supply pins still meet the vias of the macro grid.
-set column {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in {fakeram_256x64 fakeram7_128x64}} {
-    lappend column [list [lindex [$inst getLocation] 1] $inst]
-  }
-}
-set pitch [expr {int(round(0.768 * [$block getDbUnitsPerMicron]))}]
-set shift 0
-foreach entry [lsort -integer -decreasing -index 0 $column] {
-  set inst [lindex $entry 1]
-  lassign [$inst getLocation] x y
-  if {$shift} {
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$y - $shift}]
-    $inst setPlacementStatus FIRM
-    puts "eco: [$inst getName] moved down by [expr {double($shift) / [$block getDbUnitsPerMicron]}] um"
-  }
-  incr shift $pitch
-}
-
-# Delay scan_en at its port
-# The flow times the func mode alone, where scan_en is held at 0. In shift, scan_en is timed against both clocks
-# from the mean pclk arrival, which is 300 ps ahead of the clk registers, and its buffer tree reached their SE pins
-# 273 ps too early at SS and 159 ps at FF. Eight HB4 delay cells (about 30 ps each at FF and 55 at SS) go between the
-# port and its buffer tree, which the 4 ns shift budget easily allows.
-set scan_en_loads [[$block findNet scan_en] getITerms]
-if {[llength $scan_en_loads] != 1} {
-  error "scan_en drives [llength $scan_en_loads] pins, expected its port buffer alone"
-}
-set scan_en_buffer [[lindex $scan_en_loads 0] getInst]
-lassign [$scan_en_buffer getLocation] x y
-set dbu [$block getDbUnitsPerMicron]
-for {set index 0} {$index < 8} {incr index} {
-  insert_buffer -net [get_nets scan_en] -buffer_cell HB4xp67_ASAP7_75t_L \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index
-}
-
 # Repair slew, setup and hold on the extracted parasitics
-# The HB delay cells are freed for hold alone, as at the tree stage.
+# No margins here, so that only real misses change the routed layout. The HB delay cells are freed for hold alone,
+# as at the tree stage.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 0 -allow_setup_violations
 set_dont_use $::env(DONT_USE_CELLS)
 adopt_fenced_cells
 detailed_placement
@@ -155,15 +113,8 @@ foreach name [dict keys $touched] {
 }
 progress "[dict size $touched] nets touched, $destroyed wires taken off"
 
-# Route the touched nets again
+# Route the touched nets globally
+# Detailed routing runs in a session of its own (eco_route.tcl), which can start again from this database.
 global_route -end_incremental
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/5_3_eco_antennas.txt
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-progress "routed"
-
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $::env(RESULTS_DIR)/5_3_eco_repaired.odb
 progress "database written"
-

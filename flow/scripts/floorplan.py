@@ -52,16 +52,19 @@ row_south = y
 
 # Place the correlation and conflict SRAMs in a column on the east edge, below the keep-out
 # The column top sits on an M4 track (48 nm grid), so it starts up to 0.16 um below the keep-out.
+# The SRAMs stand one supply pitch (0.768 um) apart. Abutted, the lowest output pin of each upper SRAM
+# (rd_out[0], 48 nm above its edge) is closer to the lower SRAM's M4 obstruction than the spacing rule allows.
 keepout = um(float(os.environ["KEEPOUT_SIZE"]))
 column = instances_of("fakeram_256x64") + instances_of("fakeram7_128x64")
 assert len(column) == 3, "expected two correlation SRAMs and one conflict SRAM"
+column_gap = um(float(os.environ["MACRO_COLUMN_GAP"]))
 top = snap_down(core.yMax() - keepout, um(0.048))
 for inst in column:
     master = inst.getMaster()
     place(inst, core.xMax() - master.getWidth(), top - master.getHeight(), "R0")
-    top -= master.getHeight()
+    top -= master.getHeight() + column_gap
 column_west = core.xMax() - column[0].getMaster().getWidth()
-column_south = top
+column_south = top + column_gap
 
 # Reserve the keep-out: no rows, no placement, no routing on M1 to M4
 keepout_box = (core.xMax() - keepout, core.yMax() - keepout, core.xMax(), core.yMax())

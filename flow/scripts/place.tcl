@@ -26,6 +26,60 @@ buffer_ports -inputs -outputs
 # Buffer scan_en at its port too, since buffer_ports skips an input under case analysis
 insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name scan_en_input_buffer
 
+# Delay scan_en ahead of its buffer
+# The flow times the func mode alone, where scan_en is held low. In shift, scan_en is timed against both clocks
+# from the mean pclk arrival, about 300 ps ahead of the clk registers, and without delay it reached their SE pins
+# 273 ps too early at SS and 159 ps at FF (run route-2). Eight HB4 cells (about 55 ps each at SS and 30 at FF)
+# cover that well within the 4 ns shift budget.
+for {set index 0} {$index < 8} {incr index} {
+  insert_buffer -net [get_nets scan_en] -buffer_cell HB4xp67_ASAP7_75t_L \
+    -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index
+}
+
+# Build the scan_en tree by location
+# The resizer's estimates put the SE pins at about 100 ps of slew, and the routed layout at up to 346.5 ps
+# (run route-2), because its leaf nets reached up to 106 pins each. The loads are split by location into
+# groups of at most 16, each driven by a buffer at its centre, level by level up to the port buffer.
+proc split_by_location {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {$limit * int(ceil([llength $sorted] / (2.0 * $limit)))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set scan_enable_net [get_nets -of_objects [get_pins -of_objects [get_cells scan_en_input_buffer*] \
+  -filter "direction == output"]]
+set tree_buffers 0
+for {set level 0} {1} {incr level} {
+  set loads {}
+  foreach pin [get_pins -of_objects $scan_enable_net -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+  }
+  if {[llength $loads] <= 16} {
+    break
+  }
+  set group_index 0
+  foreach group [split_by_location $loads 16] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name scan_en_tree_${level}_$group_index \
+      -net_name scan_en_tree_${level}_$group_index
+    incr group_index
+  }
+  incr tree_buffers $group_index
+}
+puts "scan_en tree: $tree_buffers buffers on $level levels"
+
 # Repair slew, capacitance and fanout
 # Lift the case analysis on scan_en meanwhile, or the resizer leaves its net to every scan flop unbuffered.
 unset_case_analysis [get_ports scan_en]
