@@ -27,7 +27,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SCRIPTS := flow/scripts
 KIT_SETTINGS = $(FLOW_HOME) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIB_FILES) $(SS_LIB_FILES) $(DONT_USE_CELLS)
 
-.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint ci runs-picture runs-routed-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint lanes lanes-selftest ci runs-picture runs-routed-picture clean FORCE
 all: place
 
 # Synthesis
@@ -171,6 +171,9 @@ $(VIEWS_DIR)/ugs_ss.lib: $(RESULTS_DIR)/6_final.odb $(FUNC_SDC) $(wildcard $(SCR
 	$(VIEW_ENV) CORNER=ss $(OPENROAD) -log $(LOGS_DIR)/7_5_liberty_ss.log $(SCRIPTS)/views_liberty.tcl > /dev/null
 
 # Own checks on the final layout, each also run once on a bad input that it must fail
+# The hand-off views are read back as a top would: LEF, SPEF ports and Liberty against the netlist and SDC, then a
+# top-level session per corner (scripts/check_views.tcl).
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) OPENROAD="$(OPENROAD)" $(PYTHON) scripts/check_views.py --check-dir $(CHECKS_DIR)/views
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb REPORTS_DIR=$(CHECKS_DIR)
 check-final: views
@@ -185,6 +188,7 @@ check-final: views
 	$(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/regfile_ss.txt $(CHECKS_DIR)/regfile_ff.txt
 	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift
 	tests/xcheck/run.sh
+	$(CHECK_VIEWS)
 
 check-final-selftest: views
 	@mkdir -p $(CHECKS_DIR)/selftest
@@ -197,6 +201,7 @@ check-final-selftest: views
 	! $(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/selftest/regfile_ss.txt
 	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift_selftest --selftest
 	tests/xcheck/run.sh --selftest
+	$(CHECK_VIEWS) --selftest
 	@echo "check-final-selftest: every check failed on its bad input, as it must"
 
 # Full sign-off: the flow to GDS and the views, the own checks, then every check of the sign-off command
@@ -237,6 +242,13 @@ lint:
 	  echo "lint at LANES=$$lanes"; \
 	  verilator --lint-only -Wall -Irtl --top-module ugs -GLANES=$$lanes flow/lint.vlt $(RTL_FILES) $(LINT_MODELS) || exit 1; \
 	done
+
+# Bench at six and seven lanes, and its self-test
+# Both workload runs miss their scaled cycle targets, as the cycle budget predicts, so this target fails today.
+lanes:
+	tests/lanes/run.sh
+lanes-selftest:
+	tests/lanes/run.sh --selftest
 
 # Every check that a landing must pass
 ci:

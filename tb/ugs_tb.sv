@@ -1,5 +1,7 @@
 // UGS top-level testbench
-module ugs_tb;
+module ugs_tb #(
+  parameter int LANES = 8
+);
   import ugs_tb_model::*;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -15,7 +17,6 @@ module ugs_tb;
   localparam logic [11:0] ADDR_CONF_LO = 12'h02C;
   localparam logic [11:0] ADDR_CONF_HI = 12'h030;
   localparam logic [31:0] ID_VALUE = 32'h5547_5301;
-  localparam int LANES = 8;
   localparam int CASE_WORDS = 16384;
   localparam int APB_TIMEOUT = 400;
 
@@ -538,8 +539,14 @@ module ugs_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // Stretch a wait sized for eight lanes by the pass count of a 64-user set, which leaves it unchanged at eight
+  function automatic int lane_limit(int limit);
+    return int'(longint'(limit) * pass_count(64, LANES) / pass_count(64, 8));
+  endfunction
+
   task automatic wait_idle(input int limit, input string what);
     int waited;
+    limit = lane_limit(limit);
     waited = 0;
     while ((expected.size() > 0 || channel_queue.size() > 0 || m_axis_grp_tvalid) && waited < limit) begin
       @(negedge clk);
@@ -554,6 +561,7 @@ module ugs_tb;
 
   task automatic wait_done(input user_set s, input int limit);
     int waited;
+    limit = lane_limit(limit);
     waited = 0;
     while (s.done_cycle < 0 && waited < limit) begin
       @(negedge clk);
