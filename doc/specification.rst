@@ -236,6 +236,8 @@ The target scales as 17,500 x 8 / LANES.
      - yes
 
 At 6 and 7 lanes the ceiling ceil(32 / LANES) leaves lanes idle in the last pass of each user, and the cycle count falls more slowly than the target rises.
+The testbench confirms it (run lanes-1): ``set_cycles`` is 25,229 at 6 lanes and 21,070 at 7, with every functional test passing, against 16,914 at 8 lanes (run bench-1).
+Note that ``set_cycles`` is the largest interval of the run, while the intervals average about 16,670 cycles at 8 lanes, because each set's interval varies by about 250 cycles with the data.
 Lane counts of 9 and 10 cannot be fed by the register file (see below).
 LANES therefore stays at 8.
 A first synthesis whose size is nearer another admissible value does not change this, because no other value meets its target.
@@ -440,6 +442,10 @@ No chain crosses clocks.
 The reset synchronizers are not scanned, and no chain ends on the first stage of a synchronizer.
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
 
+``scan_en`` enters through eight ``HB4`` delay cells and a port buffer, followed by a tree of ``BUFx4f`` buffers built by location, each driving at most 16 SE or clock-gate test-enable pins.
+The delay cells hold the shift-mode hold check at the ``clk`` registers, whose clock arrives about 300 ps after the mean ``pclk`` arrival that ``scan_en`` is timed from.
+The small leaf nets keep the routed SE slews under the 320 ps limit, which nets of up to 106 pins exceeded.
+
 Modes
 -----
 
@@ -498,7 +504,7 @@ The channel memory feeds it from the north, and the lanes sit on either side of 
 The macro footprints from the abstract views give 4 x 16.72 x 84 + 2 x 16.72 x 42 + 16.72 x 21.6 = 7,384 um² (estimate).
 With about 6,100 um² of cells the core needs 13,484 / 0.53 = 25,440 um² at 53% utilization, counting cells and macros over the core.
 At an aspect of 1.2 that is a core near 145 um wide by 174 um tall.
-The channel SRAM row is then 4 x 16.72 + 14 = 80.9 um wide and 84 um deep, and the east column is 2 x 42 + 21.6 = 105.6 um tall under the 20 um of the keep-out.
+The channel SRAM row is then 4 x 16.72 + 14 = 80.9 um wide and 84 um deep, and the east column is 2 x 42 + 21.6 + 2 x 0.768 = 107.1 um tall under the 20 um of the keep-out.
 Scanned flops alone account for about 2,440 um², which leaves an average of about 0.08 um² for the other cells.
 ASAP7 blocks also grow by 8 to 24% from the scan netlist to routing.
 The first synthesis fixes the outline, and the floorplan leaves room for that growth.
@@ -506,6 +512,8 @@ With the synthesized 8,981 um² of cells (before scan) the core is 160.7 um wide
 After scan and placement the utilization is 54.68%.
 
 Macro gaps are either 0 or at least 14 um, because a narrower row gets no tap cells.
+The SRAMs of the east column are the exception, 0.768 um apart (one supply pitch), which holds no row.
+Abutted, the lowest output pin of each upper SRAM (``rd_out[0]``, 48 nm above its edge) would sit closer to the lower SRAM's M4 obstruction than the spacing rule allows.
 The keep-out at the northeast corner is reserved for the SoC's thermal monitor and holds no cells, no routing on M1 to M4 and no power grid on M1 to M4.
 Signals route on M1 to M7.
 The grid has M1 and M2 rails, M5 and M6 straps with a macro grid onto the SRAMs' M4 supply pins, and M7 straps, which are the block's supply pins.
