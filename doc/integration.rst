@@ -105,13 +105,16 @@ Hand-off views
    * - LEF
      - outline, pins, and every layer up to M7 covered whole, except the keep-out on M1 to M4
    * - Liberty
-     - the timing model of the block at SS and at FF, in the ``func`` mode, each written with that corner's views alone and without driving cells on the ports
+     - the timing model of the block at SS and at FF, in the ``func`` mode, each written with that corner's views alone and without driving cells on the ports, with the outline's area and ``VDD`` and ``VSS`` as pg_pins
    * - Netlist
      - the final Verilog netlist with scan inserted
    * - SPEF
      - the block's extracted parasitics, from the kit's one set of extraction rules
    * - SDC
      - the ``func`` constraints as the final session read them; the ``shift`` constraints are ``flow/constraints/shift.sdc``
+
+``make check-final`` reads the LEF and both Liberty views into a small top level (``tests/views/top.v``), one session a corner, and checks their pins against the netlist, their arcs against the SDC, and that the fast view is faster than the slow one.
+No chip top level has read them yet.
 
 The SRAM macros of the kit have typical-only timing views.
 Every timing figure that passes through an SRAM, in the Liberty view and in the reports, is therefore an estimate.

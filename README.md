@@ -87,14 +87,15 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 | Command | Result |
 |---|---|
 | `make synth floorplan pdn place cts grt` | the flow to global route, each stage redone only when its inputs' content changes |
-| `make route eco fill final gds` | detailed route, the ECO on the extracted routed layout, fill, final database and GDS |
+| `make route eco fill final gds` | detailed route, the ECO on the extracted routed layout (kept as routed when its repair changes nothing), fill, final database and GDS |
 | `make views` | abstract LEF, SPEF, Liberty at SS and FF, netlists and SDC in `build/flow/views` |
-| `make check-final` | own checks on the final layout: floorplan and scan, Vt mix, clock arrivals at the port registers, register file, scan shift through every chain, four-state simulation |
+| `make check-final` | own checks on the final layout: floorplan and scan, Vt mix, clock arrivals at the port registers, register file, scan shift through every chain, four-state simulation, hand-off views read back by a top level |
 | `make check-final-selftest` | each of those checks run on a bad input, which it must fail |
-| `make signoff` | the flow to GDS and the views, both own-check targets, then `signoff run signoff/ugs.toml` |
+| `make signoff` | the flow to GDS and the views, both own-check targets, then `signoff run signoff/ugs.toml` (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make check-floorplan` | utilization, keep-out, macros, pin edges, layers and scan chains of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make lint` | Verilator lint at LANES 6, 7 and 8 |
+| `make lanes`, `make lanes-selftest` | the bench at LANES 6 and 7, which fails today on the scaled cycle targets (runs/lanes-1.rst) |
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
@@ -111,9 +112,9 @@ rewrites them in a build copy into forms with the same logic. The four-state che
 | `rtl/` | the RTL, one module per file, top `ugs` |
 | `tb/` | the self-checking bench (`ugs_tb`) and the SRAM simulation models |
 | `model/` | the bit-exact reference model in Python |
-| `tests/` | generated test cases with their generator, and the four-state check |
+| `tests/` | generated test cases with their generator, the four-state check, the bench at 6 and 7 lanes and the top level for the view check |
 | `flow/` | the flow's stage scripts from synthesis to GDS and the hand-off views, constraints by mode, settings |
-| `scripts/` | the own checks (floorplan and scan, Vt mix, clocks, register file, scan shift) and the CI script |
+| `scripts/` | the own checks (floorplan and scan, Vt mix, clocks, register file, scan shift, hand-off views) and the CI script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
