@@ -10,9 +10,9 @@ SRAM macros. The design is described in `doc/specification.rst` and its ports an
 
 <img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: routed to GDS, sign-off OPEN.** The flow runs from RTL to GDS and the hand-off views at 1,111 ps.
-The full sign-off run on the routed layout passes every check except three, which are listed under What is open
-and in `signoff/pending`. The RTL is frozen.
+**Status: routed to GDS by `make signoff` from a clean checkout, sign-off not passed.** The last full sign-off
+run (route-3, commit 88abfce) passes 24 checks. Routing and electrical failed only because their pending rows no
+longer cover a miss (the rows are now removed), and shift-mode hold on `scan_in` paths is open. The RTL is frozen.
 
 ## Targets and results
 
@@ -21,21 +21,21 @@ reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) at SS with OCV | setup WNS +57.0 ps at SS in sign-off (func), TNS 0; +345 ps at FF | route-2 |
-| Hold | 8 ps uncertainty, every corner | func: +13.7 ps SS, +9.1 ps TT, +4.1 ps FF. shift: -273.4 ps at SS on `scan_en` to the SE pins (open) | route-2 |
-| APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-2 |
-| Clock tree | port registers within 5% of the period of the mean arrival | clk insertion 336.9 to 397.9 ps at SS (mean 367.3), port registers at most +30.3 ps from the mean (limit 55.6), clock-pin slew 32.8 ps at TT | route-2, `make check-final` |
+| Core clock | 900 MHz (1,111 ps) at SS with OCV | setup WNS +31.4 ps at SS in sign-off (func), TNS 0 | route-3 |
+| Hold | 8 ps uncertainty, every corner | func: met at every corner. shift: -47.0 ps at SS on `scan_in[0]` to an SI pin, 7 endpoints (open) | route-3 |
+| APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-3 |
+| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +21.2 ps (SS) and +12.4 ps (FF) from the mean (limit 55.6), clk spread 64.6 ps at SS | route-3, `make check-final` |
 | Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
 | Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized, 72,320 placed cells in the final layout | route-2 |
 | Outline | aspect at most 1.2, 53% starting utilization | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um, 52.97% at floorplan, 57.2% final | route-2 |
-| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid, M1-M4 obstructions | route-2, `make check-final` |
-| Layers | signals on M1 to M7 | M2 to M7, 535,310 um of wire, 830,040 vias | route-2 |
-| Routing | no DRC marker | 2 router markers at the abutted east SRAMs (open); KLayout deck clean | route-2 |
-| Vt mix | SLVT at most 28% of cells | 0.25% | route-2, `scripts/check_vt.py` |
-| Register file | flops and muxes in one region | 9,254 cells, 1,578.0 um2 (limit 1,827.1); worst read port +227.8 ps at SS | route-2, `make check-final` |
-| Power | reported | 53.6 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-2 |
+| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid, M1-M4 obstructions | route-3, `make check-final` |
+| Layers | signals on M1 to M7 | M2 to M7, 545,754 um of wire | route-3 |
+| Routing | no DRC marker | no router marker; KLayout deck clean | route-3 |
+| Vt mix | SLVT at most 28% of cells | 0.23% | route-3, `scripts/check_vt.py` |
+| Register file | flops and muxes in one region | 1,578.0 um2 in route-2 (limit 1,827.1); worst read port +219.5 ps at SS in route-3 | route-2, route-3, `make check-final` |
+| Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-3 |
 | IR drop | 3% per rail, static | 0.78% VDD, 0.67% VSS (estimate, same SRAM power) | route-2 |
-| LVS, antennas, grid | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-2 |
+| LVS, antennas, grid | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-3 |
 | Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | bench-1, route-2 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | bench-1 |
 
@@ -47,30 +47,26 @@ report, a review or a failing test, and is recorded in `runs/`.
 
 ## What is open
 
-The last full sign-off run, `signoff run signoff/ugs.toml` on route-2 (commit 75727e2, recorded in
-`runs/signoff.csv`), is OPEN: every check passes except the three rows of `signoff/pending`.
+The last full sign-off run, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 88abfce (route-3 in
+`runs/route-3.rst`, figures in `runs/signoff.csv`), ended SIGNOFF FAIL.
 
-- Routing: two M4 spacing markers where the SRAMs of the east column abut, because the lowest output pin of each
-  upper SRAM lies 48 nm above its edge.
-- Shift-mode hold: `scan_en` reaches the SE pins of the `clk` registers up to 273 ps too early at SS. The flow
-  times the `func` mode alone, where `scan_en` is held at 0.
-- Slew: 19 to 51 SE pins on the `scan_en` tree are at up to 346.5 ps against 320 ps.
-
-The `eco` stage (`make eco`) addresses all three. It opens the column by one supply pitch, puts eight delay cells
-at the `scan_en` port and repairs the slews on the extracted layout. Its detailed route stopped twice with DRT-1231 on the
-same three scan pins of flops that it had not touched (eco-1 and eco-2 in `runs/route.rst`), so the flow fills the
-detailed route directly until the ECO routes clean (`FILL_INPUT`).
+- Routing and electrical failed because `signoff/pending` still listed the M4 markers and the SE slews, which
+  route-3 no longer has. Those rows are removed; the two checks have not been run again since.
+- Shift-mode hold: 7 endpoints from `scan_in[0]` to the SI pin of its first scan flop miss by up to 47.0 ps at SS.
+  The flow times the `func` mode alone. This row stays in `signoff/pending`.
+- The ECO's incremental detailed route stopped with DRT-1231 on a scan pin in all three runs (eco-1, eco-2,
+  route-3), so the stage routes every net again, which doubles the routing time.
 
 Other weaknesses:
 
-- Synthesis does not give the same netlist on every fresh build of one commit, which moved placed setup slack by
-  about 20 ps (place-4 and place-4b).
+- Synthesis gives a different netlist on every run, even in one folder: two runs in one path and two in other
+  paths gave four netlists with equal per-unit cell counts and areas and different net names, and logs equal
+  apart from paths and times. The cause is not found.
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
-- The tree stage adds 2,994 hold buffers. In cts-5, 2,766 of 3,124 sat on scan paths.
-- `make signoff` has not been run in one piece from a clean checkout. route-2 was built by the same make targets
-  in this build folder across restarts, with unchanged stage inputs between them.
-- The hand-off Liberty, LEF and SPEF have not been read back by a top level.
-- LANES 6 and 7 are only elaborated and linted, never simulated.
+- The tree stage adds about 2,700 hold buffers, mostly on scan paths.
+- The hand-off views are read back by a small test top level only (`make check-final`), not by a chip top.
+- At LANES 6 and 7 every functional test passes, but the cycle targets are missed as the cycle budget predicts
+  (`make lanes` fails, runs/lanes-1.rst). Gate-level simulation, coverage and mutants ran at 8 lanes only.
 
 ## Building and testing
 
@@ -100,7 +96,8 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
 On 8 threads, placement took about 15 minutes, the tree and global route about 3 minutes each, detailed
-routing 83 minutes (27 GB), GDS and views a few minutes, and the sign-off run 22 minutes (runs/route.rst).
+routing 78 minutes (27 GB), the ECO's failed incremental route about 40 minutes and its full route 73, GDS and
+views a few minutes, and the sign-off run 16 minutes (route-3).
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
