@@ -82,3 +82,10 @@ load_ff = 5.0
 figure = "set_cycles_at_8_lanes"
 value = "bench_set_cycles * bench_lanes / 8"
 max = 17500
+
+# Outline, fixed at RTL freeze: 53% starting utilization of the frozen netlist
+# gives a core of 160.7 x 192.2 um (aspect 1.196) and a die of 165.0 x 196.6 um,
+# 32,437 um2; the bound rounds that up to the next 100 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 32500
