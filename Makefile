@@ -19,6 +19,8 @@ export REPORTS_DIR := $(BUILD_DIR)/reports
 export LOGS_DIR := $(BUILD_DIR)/logs
 export FUNC_SDC := flow/constraints/func.sdc
 export SHIFT_SDC := flow/constraints/shift.sdc
+SHIFT_HOLD = SHIFT_STAGE=$(1) SHIFT_INPUT=$(2) SHIFT_OUTPUT=$(3) SHIFT_PARASITICS=$(4) SHIFT_HOLD_MARGIN=10 \
+  $(OPENROAD) -log $(LOGS_DIR)/$(1)_shift.log $(SCRIPTS)/shift_hold.tcl > /dev/null
 STAMPS := $(BUILD_DIR)/stamps
 PYTHON ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -83,21 +85,25 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place
 
 # Clock tree: SRAM clocks on the register tree, setup and hold repair at SS and FF
 cts: $(RESULTS_DIR)/4_cts.odb
-CTS_FILES := $(RESULTS_DIR)/3_place.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/cts.tcl $(FUNC_SDC)
+CTS_FILES := $(RESULTS_DIR)/3_place.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/cts.tcl \
+  $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/grt_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(STAMPS)/cts: $(RESULTS_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $(CTS_FILES) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS_DIR)/4_cts.log $(SCRIPTS)/cts.tcl > /dev/null
+	$(call SHIFT_HOLD,4_cts,$(RESULTS_DIR)/4_1_cts_func.odb,$@,placement)
 
 # Global routing, timing on its parasitics, congestion map
 grt: $(RESULTS_DIR)/5_1_grt.odb
-GRT_FILES := $(RESULTS_DIR)/4_cts.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/global_route.tcl $(FUNC_SDC)
+GRT_FILES := $(RESULTS_DIR)/4_cts.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fence.tcl \
+  $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/grt_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(STAMPS)/grt: $(RESULTS_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $(GRT_FILES) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD) -log $(LOGS_DIR)/5_1_grt.log $(SCRIPTS)/global_route.tcl > /dev/null
+	$(call SHIFT_HOLD,5_1_grt,$(RESULTS_DIR)/5_1_grt_func.odb,$@,global_routing)
 
 # Detailed routing
 route: $(RESULTS_DIR)/5_2_route.odb
@@ -111,11 +117,12 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/route
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(STAMPS)/eco: $(RESULTS_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(RESULTS_DIR)/5_2_route.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/views_spef.tcl \
-	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(FUNC_SDC) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/shift_hold.tcl $(FUNC_SDC) $(SHIFT_SDC) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	VIEWS_DIR=$(BUILD_DIR)/eco INPUT_ODB=$(RESULTS_DIR)/5_2_route.odb \
 	  $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
+	SHIFT_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(call SHIFT_HOLD,5_2_route,$(RESULTS_DIR)/5_2_route.odb,,spef)
 	ECO_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(OPENROAD) -log $(LOGS_DIR)/5_3_eco.log $(SCRIPTS)/eco.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route.log $(SCRIPTS)/eco_route.tcl > /dev/null || { \
 	  echo "eco: incremental detailed route failed, routing every net again"; \

@@ -147,6 +147,11 @@ adopt_fenced_cells
 detailed_placement
 progress "moved $moved tree buffers toward their sinks"
 
+# Order the scan chains by clock leaf
+# Done on the legalised tree before any timing, so that hold repair sees the new shift paths.
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+progress "scan chains ordered"
+
 # Constrain with the built tree
 # The SDC moves the port budgets to the mean register arrival once it sees the tree.
 set ::clock_tree_built 1
@@ -177,7 +182,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/4_1_cts_func.odb
 progress "database written"
 
 # Report timing after legalisation

@@ -36,6 +36,19 @@ for {set index 0} {$index < 8} {incr index} {
     -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index
 }
 
+# Delay each scan_in ahead of its buffer
+# A chain's first flop stands behind a clock gate, clocked after the mean arrival that the shift budget counts
+# from, and its only data delay was the port buffer. On route-3 that missed shift hold by 47.0 ps at SS and 35.7
+# at FF. Three HB4 cells add about 165 ps at SS and 90 at FF, against a 4 ns shift budget.
+set scan_ports [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_APB)}]
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+  set port_net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  for {set index 0} {$index < 3} {incr index} {
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell HB4xp67_ASAP7_75t_L \
+      -buffer_name scan_in_delay_${chain}_$index -net_name scan_in_delay_${chain}_$index
+  }
+}
+
 # Build the scan_en tree by location
 # The resizer's estimates put the SE pins at about 100 ps of slew, and the routed layout at up to 346.5 ps
 # (run route-2), because its leaf nets reached up to 106 pins each. The loads are split by location into

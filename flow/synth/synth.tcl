@@ -14,7 +14,7 @@ foreach lib [concat $::env(SYNTH_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 }
 
 # Elaborate with one module for each instance
-read_slang -D SYNTHESIS --top $::env(DESIGN_NAME) --keep-hierarchy \
+read_slang -D SYNTHESIS --threads $::env(THREADS) --top $::env(DESIGN_NAME) --keep-hierarchy \
   --blackboxed-module ugs_clock_gate -G LANES=$::env(LANES) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN_NAME)
 
@@ -55,6 +55,9 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(SYNTH_TIEHI) -locell {*}$::env(SYNTH_TIELO)
 
 # Give internal names a public form so that flattening prefixes them with their instance
+# Sort the design by name first. splitnets adds its wires in heap pointer order, which changes from run to run,
+# and the numbering follows the wire order.
+sort
 yosys rename -enumerate -pattern _%_
 flatten
 opt_clean -purge
