@@ -13,7 +13,8 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - Stage reached
      - WNS (ps)
      - TNS (ps)
-     - Hold WNS (ps)
+     - Func hold WNS (ps)
+     - Shift hold WNS (ps)
      - Overflow
      - DRC
      - Cells
@@ -24,6 +25,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - -14.6
      - -15.6
      - +32.9
+     - not timed
      - not routed
      - not run
      - 78,915
@@ -34,6 +36,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +64.3
      - 0
      - +32.7
+     - not timed
      - not routed
      - not run
      - 70,600
@@ -44,6 +47,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +32.0
      - 0
      - +33.1
+     - not timed
      - not routed
      - not run
      - about 70,000
@@ -54,6 +58,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +93.1
      - 0
      - +30.9
+     - not timed
      - not routed
      - not run
      - 70,564
@@ -65,6 +70,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +73.7
      - 0
      - +29.7
+     - not timed
      - not routed
      - not run
      - 70,581
@@ -76,6 +82,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +55.4
      - 0
      - +7.6 (FF)
+     - not timed
      - not routed
      - not run
      - place-4 cells, plus the tree and 3,124 hold buffers
@@ -86,6 +93,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +28.7
      - 0
      - -8.5 (FF)
+     - not timed
      - 0
      - not run
      - as cts-5
@@ -97,6 +105,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +56.6
      - 0
      - +7.6 (FF)
+     - not timed
      - not routed
      - not run
      - placement cells, plus the tree and 2,994 hold buffers
@@ -107,6 +116,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - +28.1
      - 0
      - +10.0 (FF)
+     - not timed
      - 0
      - not run
      - as cts-7, plus 91 hold buffers
@@ -116,7 +126,8 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - detailed route, GDS, full sign-off
      - +57.0 (sign-off, func SS)
      - 0
-     - -273.4 (sign-off, shift SS); func +4.1 (FF)
+     - +4.1 (sign-off, FF)
+     - -273.4 (sign-off, SS)
      - 0
      - 2 router markers; KLayout deck clean
      - 72,320 (sign-off)
@@ -124,6 +135,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
    * - eco-1
      - eco.tcl of 75727e2, on route-2
      - ECO detailed route, stopped with DRT-1231
+     - not timed
      - not timed
      - not timed
      - not timed
@@ -137,6 +149,7 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - not timed
      - not timed
      - not timed
+     - not timed
      - 0
      - 1,515 after the second iteration
      - as eco-1
@@ -146,7 +159,8 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - detailed route, ECO (full reroute), GDS, full sign-off
      - +31.4 (sign-off, func SS)
      - 0
-     - -47.0 (sign-off, shift SS); func met
+     - met at every corner (sign-off)
+     - -47.0 (sign-off, SS)
      - 0
      - no router marker; KLayout deck clean
      - not recorded
@@ -157,10 +171,66 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
      - not timed
      - not timed
      - not timed
+     - not timed
      - not routed
      - not run
      - not applicable
      - not applicable
+   * - synth-repro
+     - 8565aad with synth.tcl sorted before renaming, two clean copies at 4 threads
+     - placement
+     - +85.7
+     - 0
+     - +30.6 (SS)
+     - not timed
+     - not routed
+     - not run
+     - 71,244
+     - 9,539.3
+   * - tree-1 base
+     - route-3 placement, cts.tcl of 88abfce
+     - clock tree
+     - +44.3
+     - 0
+     - +6.9 (FF)
+     - not timed
+     - not routed
+     - not run
+     - 76,306 (2,689 hold buffers)
+     - 10,266.0
+   * - tree-1 reorder
+     - as tree-1 base, chains ordered by clock leaf
+     - clock tree
+     - +48.0
+     - 0
+     - +8.0 (FF)
+     - not timed
+     - not routed
+     - not run
+     - 74,435 (820 hold buffers)
+     - 10,075.0
+   * - shift-1
+     - route-3 stitched placement, 8b4d684 flow without the chain order
+     - global route, both modes repaired
+     - +10.3
+     - 0
+     - +10.0 (FF)
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 76,593
+     - 10,295.8
+   * - shift-2
+     - as shift-1 with the chain order (8b4d684)
+     - global route, both modes repaired
+     - +16.1
+     - 0
+     - +10.0 (FF)
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 74,579
+     - 10,090.2
 
 Cells and cell area count placed standard cells with taps and end caps. place-1 and place-2 were made from
 working trees that were not committed as such, so they cannot be rebuilt exactly.
@@ -177,6 +247,9 @@ Records
   and the ECO on the routed layout (eco-1, eco-2).
 - route-3.rst: the route-2 misses fixed ahead of routing, and make signoff from a clean checkout.
 - lanes-1.rst: the bench at six and seven lanes.
+- synth-repro.rst: the cause of the netlist changing between builds, its fix and the checksums of two builds.
+- tree-1.rst: the clock tree read level by level, and the scan chains ordered by clock leaf.
+- shift-1.rst: shift-mode hold timed and repaired in the flow (shift-1, shift-2).
 
 The picture route.png is generated by ``make runs-routed-picture`` from the final database of route-3, and
 signoff.csv by ``signoff run signoff/ugs.toml --record`` on that layout. The picture place-4.png is generated by ``make runs-picture PICTURE=runs/place-4.png`` (flow/scripts/save_image.tcl)
