@@ -29,7 +29,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SCRIPTS := flow/scripts
 KIT_SETTINGS = $(FLOW_HOME) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIB_FILES) $(SS_LIB_FILES) $(DONT_USE_CELLS)
 
-.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint lanes lanes-selftest ci runs-picture runs-routed-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views tree-report check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint lanes lanes-selftest ci runs-picture runs-routed-picture clean FORCE
 all: place
 
 # Synthesis
@@ -124,7 +124,12 @@ $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	  $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
 	SHIFT_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(call SHIFT_HOLD,5_2_route,$(RESULTS_DIR)/5_2_route.odb,,spef)
 	ECO_SPEF=$(BUILD_DIR)/eco/$(DESIGN_NAME).spef $(OPENROAD) -log $(LOGS_DIR)/5_3_eco.log $(SCRIPTS)/eco.tcl > /dev/null
-	$(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route.log $(SCRIPTS)/eco_route.tcl > /dev/null || { \
+	status=0; for attempt in 1 2 3; do \
+	  $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route_$$attempt.log $(SCRIPTS)/eco_route.tcl > /dev/null; \
+	  status=$$?; [ $$status -eq 3 ] || break; \
+	  echo "eco: detailed route stopped on a pin without access, its nets unwired for attempt $$((attempt + 1))"; \
+	done; \
+	[ $$status -eq 0 ] || { \
 	  echo "eco: incremental detailed route failed, routing every net again"; \
 	  ECO_ROUTE_ALL=1 $(OPENROAD) -log $(LOGS_DIR)/5_3_eco_route_all.log $(SCRIPTS)/eco_route.tcl > /dev/null; }
 
@@ -214,8 +219,16 @@ check-final-selftest: views
 # Full sign-off: the flow to GDS and the views, the own checks, then every check of the sign-off command
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: gds views
-	$(MAKE) check-final check-final-selftest
+	$(MAKE) check-final check-final-selftest tree-report
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/ugs.toml
+
+# Clock tree report at SS and FF on the final layout: levels, gates, latency and skew by sink group, chain pairs
+tree-report: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	for corner in ss ff; do \
+	  $(CHECK_ENV) CORNER=$$corner $(OPENROAD) -log $(LOGS_DIR)/8_tree_$$corner.log $(SCRIPTS)/report_tree.tcl > /dev/null \
+	    || exit 1; \
+	done
 
 # Picture of the routed design for the run records
 ROUTED_PICTURE ?= runs/route.png

@@ -441,6 +441,11 @@ There are nine chains.
 No chain crosses clocks.
 The reset synchronizers are not scanned, and no chain ends on the first stage of a synchronizer.
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
+Chains are first stitched by location after global placement.
+Once the tree is built, each chain is ordered again by the leaf buffer that clocks its flops, so that most neighbours in a chain share a leaf and their shift path needs no hold buffer (``flow/scripts/scan_reorder.tcl``).
+A chain keeps its flops, ports, length and clock, and its first and last flops stay nearest its ports.
+Each ``scan_in`` enters through three ``HB4`` delay cells ahead of its port buffer.
+The first flop of a chain stands behind a clock gate and is clocked after the mean arrival that the shift budget counts from, so with the port buffer alone its hold check missed.
 
 ``scan_en`` enters through eight ``HB4`` delay cells and a port buffer, followed by a tree of ``BUFx4f`` buffers built by location, each driving at most 16 SE or clock-gate test-enable pins.
 The delay cells hold the shift-mode hold check at the ``clk`` registers, whose clock arrives about 300 ps after the mean ``pclk`` arrival that ``scan_en`` is timed from.
@@ -468,6 +473,9 @@ Modes
 The clock names are ``clk`` and ``pclk`` in both modes.
 In ``shift``, ``scan_en`` is left free under its 4 ns budget rather than set to 1.
 This keeps its net to the scan flops and clock gates timed, and keeps the gated flops clocked in the timer, because OpenSTA passes no clock edge through an ASAP7 clock gate whose test enable is held at 1.
+
+The flow times ``shift`` after ``func`` at the tree and at global route, at SS and FF, each mode in a session of its own (``flow/scripts/shift_hold.tcl``), and repairs its hold with the same 10 ps margin as ``func``.
+Shift is also reported on the extracted routed layout ahead of the ECO, which repairs ``func`` alone.
 
 Floorplan
 =========

@@ -59,7 +59,7 @@ proc net_pins {} {
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return $places
 }
@@ -78,8 +78,24 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 repair_timing -hold -hold_margin 0 -allow_setup_violations
 set_dont_use $::env(DONT_USE_CELLS)
 adopt_fenced_cells
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked, so that detailed placement cannot push them off their routed pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+progress "[llength $locked] cells locked during legalization"
 report_slack $reports/5_3_eco_repaired.txt
 progress "repaired"
 
@@ -117,4 +133,5 @@ progress "[dict size $touched] nets touched, $destroyed wires taken off"
 # Detailed routing runs in a session of its own (eco_route.tcl), which can start again from this database.
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/5_3_eco_repaired.odb
+file delete $::env(RESULTS_DIR)/5_3_eco_unwire.txt
 progress "database written"
