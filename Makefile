@@ -170,24 +170,45 @@ runs-picture: $(RESULTS_DIR)/3_place.odb
 	PICTURE=$(PICTURE) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
 	  $(OPENROAD) -log $(LOGS_DIR)/runs_picture.log $(SCRIPTS)/save_image.tcl > /dev/null
 
-# Hand-off views: abstract LEF, SPEF, Liberty at each corner (a session each), netlists and constraints
+# Hand-off views: GDS, abstract LEF, SPEF, netlists, Liberty at each corner, and SDC and timing report for each
+# mode and corner
+# Each Liberty model and each mode and corner of the timing is a session of its own.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb
-views: $(VIEWS_DIR)/ugs_ss.lib
-$(VIEWS_DIR)/ugs_ss.lib: $(RESULTS_DIR)/6_final.odb $(FUNC_SDC) $(wildcard $(SCRIPTS)/views_*.tcl)
+VIEW_MODES := func shift
+VIEWS_LAST := $(VIEWS_DIR)/timing_shift_ff.rpt
+views: $(VIEWS_LAST)
+$(VIEWS_LAST): $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
+  $(wildcard $(SCRIPTS)/views_*.tcl) $(SCRIPTS)/report_timing.tcl
 	@mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	$(VIEW_ENV) $(OPENROAD) -log $(LOGS_DIR)/7_1_lef.log $(SCRIPTS)/views_lef.tcl > /dev/null
 	$(VIEW_ENV) $(OPENROAD) -log $(LOGS_DIR)/7_2_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
 	$(VIEW_ENV) CORNER="ss ff" $(OPENROAD) -log $(LOGS_DIR)/7_3_netlist.log $(SCRIPTS)/views_netlist.tcl > /dev/null
 	$(VIEW_ENV) CORNER=ff $(OPENROAD) -log $(LOGS_DIR)/7_4_liberty_ff.log $(SCRIPTS)/views_liberty.tcl > /dev/null
 	$(VIEW_ENV) CORNER=ss $(OPENROAD) -log $(LOGS_DIR)/7_5_liberty_ss.log $(SCRIPTS)/views_liberty.tcl > /dev/null
+	for mode in $(VIEW_MODES); do for corner in ss ff; do \
+	  $(VIEW_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(LOGS_DIR)/7_6_timing_$${mode}_$$corner.log \
+	    $(SCRIPTS)/views_timing.tcl > /dev/null || exit 1; \
+	done; done
+
+# Short timing and register file excerpts of the views for runs/, named by the run: make runs-timing RUN=route-3
+.PHONY: runs-timing
+runs-timing:
+	@test -n "$(RUN)" || { echo "runs-timing: name the run, as in RUN=route-3"; exit 1; }
+	$(PYTHON) scripts/timing_excerpt.py --run $(RUN) --views $(VIEWS_DIR) --regfile $(CHECKS_DIR)/regfile_ss.txt \
+	  --out runs/timing-$(RUN).rst
 
 # Own checks on the final layout, each also run once on a bad input that it must fail
-# The hand-off views are read back as a top would: LEF, SPEF ports and Liberty against the netlist and SDC, then a
-# top-level session per corner (scripts/check_views.tcl).
-CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) OPENROAD="$(OPENROAD)" $(PYTHON) scripts/check_views.py --check-dir $(CHECKS_DIR)/views
+# The hand-off views are read back as a top would: GDS, LEF against the layout, SPEF ports, Liberty against the
+# netlist and SDC, a top-level session per corner (scripts/check_views.tcl), the hand-off SDC of each mode and
+# corner in a session of its own (tests/views/sdc.tcl) and the timing reports.
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb OPENROAD="$(OPENROAD)" \
+  $(PYTHON) scripts/check_views.py --check-dir $(CHECKS_DIR)/views
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) INPUT_ODB=$(RESULTS_DIR)/6_final.odb REPORTS_DIR=$(CHECKS_DIR)
+REGFILE_TABLE = $(PYTHON) scripts/regfile_table.py --run "$(or $(RUN),this build)"
 check-final: views
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_FLOORPLAN) $(RESULTS_DIR)/6_final.odb
@@ -198,6 +219,9 @@ check-final: views
 	done
 	$(PYTHON) scripts/check_clocks.py $(CHECKS_DIR)/clocks_ss.txt $(CHECKS_DIR)/clocks_ff.txt
 	$(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/regfile_ss.txt $(CHECKS_DIR)/regfile_ff.txt
+	$(REGFILE_TABLE) $(CHECKS_DIR)/regfile_ss.txt $(VIEWS_DIR)/timing_func_ff.rpt > $(CHECKS_DIR)/regfile_table.rst
+	$(PYTHON) scripts/timing_excerpt.py --run "$(or $(RUN),this build)" --views $(VIEWS_DIR) \
+	  --regfile $(CHECKS_DIR)/regfile_ss.txt --out $(CHECKS_DIR)/timing.rst
 	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift
 	tests/xcheck/run.sh
 	$(CHECK_VIEWS)
@@ -211,6 +235,12 @@ check-final-selftest: views
 	! $(PYTHON) scripts/check_clocks.py --corners ff $(CHECKS_DIR)/selftest/clocks_ff.txt
 	sed -E 's/^(3 +16 lane input pins +)[0-9.]+/\1-12.5/' $(CHECKS_DIR)/regfile_ss.txt > $(CHECKS_DIR)/selftest/regfile_ss.txt
 	! $(PYTHON) scripts/check_regfile.py $(CHECKS_DIR)/selftest/regfile_ss.txt
+	sed -E '/^== read ports/,/^==/{/^5 /d}' $(VIEWS_DIR)/timing_func_ff.rpt > $(CHECKS_DIR)/selftest/timing_func_ff.rpt
+	! $(REGFILE_TABLE) $(CHECKS_DIR)/regfile_ss.txt $(CHECKS_DIR)/selftest/timing_func_ff.rpt > /dev/null
+	mkdir -p $(CHECKS_DIR)/selftest/views && cp $(VIEWS_DIR)/timing_*.rpt $(CHECKS_DIR)/selftest/views/
+	sed -i '/^== summary by path group/,/^== summary by clock/{/^hold /d}' $(CHECKS_DIR)/selftest/views/timing_shift_ss.rpt
+	! $(PYTHON) scripts/timing_excerpt.py --run selftest --views $(CHECKS_DIR)/selftest/views \
+	  --regfile $(CHECKS_DIR)/regfile_ss.txt --out $(CHECKS_DIR)/selftest/timing.rst
 	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_DIR)/ugs.v --out $(CHECKS_DIR)/scan_shift_selftest --selftest
 	tests/xcheck/run.sh --selftest
 	$(CHECK_VIEWS) --selftest

@@ -1,10 +1,113 @@
 =====================
-UGS integration notes
+UGS integration guide
 =====================
 
 The UGS block is delivered as one flat hard macro, ``ugs``, for the single instance on the SoC.
 It sits between the channel estimator, which drives its channel stream, and the precoder, which takes its group stream, and it is configured and read over APB.
-The ports and their behaviour are specified in *UGS interface*, and this note lists what the chip team must provide around the block.
+The ports and their behaviour are specified in *UGS interface*.
+This guide gives you what you need to place, clock, constrain, test and power the block in your top level.
+
+Figures come from run route-3 (commit 88abfce, ``runs/route-3.rst``, ``runs/signoff.csv``), and each table names the report it is taken from.
+When a later run replaces route-3, rebuild the views and copy the new figures from the same reports.
+The timing of route-3 is summarized in ``runs/timing-route-3.rst``, which ``make runs-timing`` writes for each run.
+Every path that passes through an SRAM, and the power and IR drop, rest on the SRAMs' typical-only Liberty views and are estimates (see SRAM views).
+
+Hand-off views
+==============
+
+``make views`` writes every view into ``build/flow/views`` from the final database ``build/flow/results/6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``ugs.gds``
+     - the layout with fill, a copy of ``results/6_final.gds``. The SRAMs are empty cells, since the kit has no layout for them.
+   * - ``ugs.lef``
+     - abstract: outline, signal pins, ``VDD`` and ``VSS`` on their M7 straps, obstructions on M1 to M7 over the whole outline except the keep-out on M1 to M4
+   * - ``ugs.v``
+     - final netlist with scan, without taps and fill
+   * - ``ugs_supplies.v``
+     - final netlist with every cell and the supply connections, for LVS at the top
+   * - ``ugs_ss.lib``, ``ugs_ff.lib``
+     - timing models in the ``func`` mode, each written in a session with that corner's Liberty alone and no driving cells on the ports, with the outline's area and ``VDD`` and ``VSS`` as pg_pins
+   * - ``ugs.spef``
+     - extracted parasitics, from the kit's single set of extraction rules, which serves both corners
+   * - ``ugs_MODE_CORNER.sdc``
+     - the block's constraints for ``func`` and ``shift`` at SS and FF, with every number resolved (see Constraints)
+   * - ``timing_MODE_CORNER.rpt``
+     - setup and hold of the final layout for each mode and corner: summary by path group and by clock pair, the slack of every port against its budget, the ten worst paths of each group with their full clock paths, and, in ``func``, the register file's read ports
+
+``make check-final`` reads the views back as a top would and fails on any mismatch (see Rebuilding the views).
+No chip top level has read them yet.
+
+Floorplan and pins
+==================
+
+The die is 165.024 um wide and 196.560 um tall (32,437 um²), with its origin at the southwest corner.
+The core is inset by 2.16 um on every side.
+The outline is fixed (``die_area_um2`` at most 32,500 in ``signoff/ugs.limits.toml``).
+
+Pins are 0.024 um wide and 0.5 um deep, on M5 along the south edge and on M4 along the west and east edges.
+The north edge has no pins.
+The table lists the pins of each edge in order, from west to east on the south edge and from south to north on the west and east edges, with the centre of the first and last pin of each group (run route-3, ``tests/views/layout.tcl`` on the final database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 22 16
+
+   * - Edge
+     - Layer
+     - Pins in order
+     - From, to (um)
+     - Pitch (um)
+   * - South
+     - M5
+     - ``scan_en``, ``scan_in[0:8]``
+     - x 3.691, 17.465
+     - 1.53
+   * -
+     -
+     - ``apb_paddr[0:11]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0:31]``
+     - x 18.996, 89.399
+     - 1.53
+   * -
+     -
+     - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - x 90.930, 95.521
+     - 1.53
+   * -
+     -
+     - ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``scan_out[0:8]``
+     - x 97.052, 161.333
+     - 1.53
+   * - West
+     - M4
+     - ``s_axis_ch_tdata[63:0]``, ``s_axis_ch_tuser[15:0]``, ``s_axis_ch_tlast``, ``s_axis_ch_tvalid``, ``s_axis_ch_tready``
+     - y 3.425, 107.135
+     - 1.265
+   * - East
+     - M4
+     - ``m_axis_grp_tdata[31:0]``, ``m_axis_grp_tlast``, ``m_axis_grp_tvalid``, ``m_axis_grp_tready``
+     - y 3.912, 63.496
+     - 1.752
+
+Place the channel estimator's stream end to the west of the block and the precoder's to the east, to keep the top-level wires within the stream budgets.
+The APB master and the test controller connect on the south edge.
+
+Keep-out and blocked layers
+---------------------------
+
+The block routes its signals on M2 to M7 and has its grid on M1, M2 and M5 to M7.
+Route over the block on M8 and M9 only.
+The LEF obstructs M1 to M7 over the whole outline, except for the keep-out on M1 to M4.
+
+The 20 x 20 um area at the northeast corner of the core (x 142.864 to 162.864 um, y 174.400 to 194.400 um) is reserved for the SoC's thermal monitor.
+The block has no cells there and no routing or grid on M1 to M4.
+On those layers the LEF leaves open the rectangle from (142.864, 174.400) to the die's northeast corner (165.024, 196.560), so you can place the monitor there and reach it on M1 to M4 from the north or east.
+The block's own routing and straps cross the keep-out on M5 to M7.
 
 Clocks
 ======
@@ -13,34 +116,192 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Functional
-     - Scan shift
+     - ``func``
+     - ``shift``
    * - ``clk``
-     - 900 MHz (1.111 ns), core and both streams
+     - 900 MHz (1,111 ps), core and both streams
      - 100 MHz
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``, APB
      - 100 MHz
 
-Both clock pins are on the south edge.
-The two clocks need no phase relation, because every crossing between them inside the block is synchronized.
+Both clock pins are on the south edge, ``pclk`` at x 90.930 um and ``clk`` at x 93.991 um.
 The stream partners must be clocked by ``clk`` and the APB master by ``pclk``.
-The port budgets of *UGS interface* count from the mean clock arrival at the block's port registers, and the Liberty view carries the clock insertion delay to those registers for balancing the chip's clock tree.
+The two clocks need no phase relation, because every crossing between them inside the block is synchronized.
+
+Insertion delay
+---------------
+
+The block's registers see ``clk`` about 370 ps after its pin at SS and about 220 ps at FF.
+The table gives the clock arrival at the registers on port paths (the port registers) and at all registers, midway between the early and late arrival under the 5% OCV derates, with the SDC's ``BUFx2`` driving the clock pin (run route-3, ``build/flow/checks/clocks_ss.txt`` and ``clocks_ff.txt`` from ``flow/scripts/report_clocks.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Port registers (ps)
+     - Their spread (ps)
+     - All registers, mean (ps)
+     - All registers, spread (ps)
+   * - ``clk``, SS
+     - 369.2 to 395.5 (165 registers)
+     - 26.3
+     - 374.2
+     - 64.6
+   * - ``clk``, FF
+     - 213.2 to 231.8
+     - 18.6
+     - 219.4
+     - 46.5
+   * - ``pclk``, SS
+     - 90.4 to 98.1 (63 registers)
+     - 7.7
+     - 93.3
+     - 7.8
+   * - ``pclk``, FF
+     - 53.8 to 60.4
+     - 6.6
+     - 56.5
+     - 6.6
+
+The Liberty models carry the insertion from the pin itself, without the driving cell, as their clock-tree arcs.
+For a rising ``clk`` these are 283.9 ps (min) to 357.9 ps (max) in ``ugs_ss.lib`` and 175.6 to 229.0 ps in ``ugs_ff.lib``, and for ``pclk`` 80.4 to 91.2 ps and 49.0 to 57.1 ps.
+
+Your clock tree must balance the stream partners' registers against the block's port registers, not against the ``clk`` pin.
+The block's clock pin must therefore be reached about one insertion delay earlier than the partners' registers, at each corner.
+The insertion changes by about 150 ps between SS and FF, so a partner whose own tree has a different depth sees that difference as skew.
+The same applies to the APB master on ``pclk``, where the insertion is small against the 4 ns budgets.
+
+Port budgets
+============
+
+Each port has an external delay budget against its clock, in ``signoff/ugs.limits.toml`` and the source SDCs ``flow/constraints/func.sdc`` and ``shift.sdc``.
+A budget is counted from the mean clock arrival at the block's registers, not from the clock pin.
+The minimum external delay is 0 for every port, so hold is met inside the block even when your path adds no delay after that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Budget, input and output
+   * - ``s_axis_ch_*``
+     - ``func``
+     - ``clk``
+     - 500 ps
+   * - ``m_axis_grp_*``
+     - ``func``
+     - ``clk``
+     - 445 ps
+   * - ``apb_*``
+     - ``func``
+     - ``pclk``
+     - 4 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
+     - ``shift``
+     - ``clk`` (``scan_en`` also ``pclk``)
+     - 4 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``shift``
+     - ``pclk``
+     - 4 ns
+
+The stream budgets also apply in ``shift``, and the APB budgets in both modes.
+The slacks left inside the block against these budgets are below (run route-3, the interfaces section of ``build/flow/views/timing_MODE_CORNER.rpt``).
+The tightest is ``m_axis_grp_tready``, which keeps 31.4 ps of setup slack at SS against its 445 ps budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``s_axis_ch_*`` inputs, ``func``
+     - +262.3
+     - +23.3
+     - +401.4
+     - +12.9
+   * - ``s_axis_ch_tready``, ``func``
+     - +222.9
+     - +285.8
+     - +386.5
+     - +154.0
+   * - ``m_axis_grp_tready``, ``func``
+     - +31.4
+     - +85.5
+     - +312.4
+     - +36.9
+   * - ``m_axis_grp_*`` outputs, ``func``
+     - +382.1
+     - +106.0
+     - +500.2
+     - +54.2
+   * - ``apb_*`` inputs, ``func``
+     - +5,791.3
+     - +29.2
+     - +5,875.2
+     - +10.1
+   * - ``apb_*`` outputs, ``func``
+     - +5,721.3
+     - +97.8
+     - +5,851.2
+     - +46.8
+   * - ``scan_*`` inputs, ``shift``
+     - +4,574.9
+     - -47.0
+     - +5,198.4
+     - -35.7
+   * - ``scan_out``, ``shift``
+     - +5,742.0
+     - +102.9
+     - +5,835.1
+     - +48.2
+
+Constraints
+-----------
+
+The source SDCs count each budget from the mean register arrival through a procedure of the sign-off tool, which a top does not have.
+The hand-off SDCs ``ugs_func_ss.sdc``, ``ugs_func_ff.sdc``, ``ugs_shift_ss.sdc`` and ``ugs_shift_ff.sdc`` are generated from them by ``flow/scripts/views_sdc.tcl``, so that you can read them with nothing but the kit.
+Each port delay is moved to the clock edge by the arrival at the register nearest the mean: the late arrival is added to an input's ``-max`` and taken from an output's ``-max``, and the early arrival likewise for ``-min``.
+Because that arrival differs between the corners, there is one file for each corner.
+The header of each file lists its reference registers and arrivals, which are these in route-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early, late (ps)
+     - FF early, late (ps)
+   * - ``clk``
+     - 348.36, 400.14
+     - 204.86, 234.02
+   * - ``pclk``
+     - 86.51, 100.16
+     - 52.52, 60.46
+
+For example, the channel inputs' 500 ps budget becomes ``set_input_delay -clock clk -max 900.14`` at SS.
+The clocks are propagated, and each timing exception keeps the comment that gives its reason.
+``make check-final`` reads each file in a session without the sign-off tool and checks that every port and path group has the slack of the timing report within 0.05 ps.
 
 Resets
 ======
 
-Provide ``rst_n`` for the core domain and ``presetn`` for the APB domain.
-Both are asynchronous and active low, and each can be asserted alone, at any time, with its clock running or stopped.
-Their minimum lengths are given in *UGS interface*, section Resets.
-The block synchronizes each reset internally.
-The chip needs no reset synchronizer of its own in front of it.
+Provide ``rst_n`` for the core domain and ``presetn`` for the APB domain, both asynchronous and active low.
+Each can be asserted alone, at any time, with its clock running or stopped.
+Hold ``rst_n`` low for at least 4 ``clk`` periods and ``presetn`` for at least 4 ``pclk`` periods (*UGS interface*, section Resets).
+The block synchronizes each reset internally, so the chip needs no reset synchronizer of its own in front of it.
+
+Inside the block each reset pin reaches only asynchronous clears: the reset synchronizers and the port handshake flops.
+The SDC bounds that wire to 1,111 ps (``set_max_delay -ignore_clock_latency``) with no hold check.
+Your assertion path therefore needs no timing relation to either clock.
 
 The same ``rst_n`` must also reset the channel estimator's end of the channel stream and the precoder's end of the group stream.
 Both partners must restart at a set boundary after the reset.
 The channel stream has no start-of-set mark, so an estimator that kept sending after a core reset would have the rest of its set taken as a new set.
-A set cut off by the reset ends without ``tlast`` on the group stream and is not resumed.
-The precoder must discard it.
+A set cut off by the reset ends without ``tlast`` on the group stream and is not resumed, and the precoder must discard it.
 
 ``presetn`` can follow the reset of the APB interconnect.
 A reset of the APB domain alone leaves the configuration and the stream traffic undisturbed.
@@ -49,75 +310,80 @@ Test
 ====
 
 Tie ``scan_en`` to 0 in functional operation.
-The nine scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk`` and from ``scan_in[8]`` to ``scan_out[8]`` on ``pclk``, with ``scan_en`` as the common shift enable.
-During shift both clocks run at 100 MHz and both resets must be held high.
-The chains are inserted in the delivered netlist.
-
-Floorplan and pins
-==================
-
-The LEF gives the outline, pin positions and layers.
-The core is 160.7 um wide by 192.2 um tall and the die 165.0 um by 196.6 um (run place-4 in runs/). These sizes can still change until the layout is signed off.
+The flops are muxed-D scan flops on nine chains, inserted in the delivered netlist (run route-3, ``build/flow/checks/scan_shift/scan_shift.rpt`` from ``scripts/scan_shift.py``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West
-     - channel stream (``s_axis_ch_*``)
-   * - East, south end
-     - group stream (``m_axis_grp_*``)
-   * - South
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB (``apb_*``), ``scan_en``, ``scan_in``, ``scan_out``
-   * - North
-     - none
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Inverting
+   * - 0, 1
+     - ``scan_in[0:1]`` to ``scan_out[0:1]``
+     - ``clk``
+     - 1,081 each
+     - yes
+   * - 2 to 7
+     - ``scan_in[2:7]`` to ``scan_out[2:7]``
+     - ``clk``
+     - 1,080 each
+     - no
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - 68
+     - no
 
-Place the channel estimator's stream end to the west of the block and the precoder's to the east, to keep the top-level wires within the stream budgets.
-The block routes its signals on M1 to M7, so outside the keep-out the chip's routing over it must stay on M8 and above.
+The ``clk`` chains and the ``pclk`` chain are separate, and no chain crosses clocks.
+``scan_en`` is the common shift enable of both clock domains, and it also enables the clock gates.
+The reset synchronizers are not scanned.
 
-The 20 x 20 um area at the northeast corner of the block is reserved for the SoC's thermal monitor.
-The block places no cells there and has no routing or power grid on M1 to M4 over it.
-You can place the monitor there and route to it on M1 to M4.
-The block's own routing and straps may cross it on M5 to M7.
+For a shift, hold ``rst_n`` and ``presetn`` high, set ``scan_en`` to 1 and run both clocks at 100 MHz.
+The ``shift`` SDC times this setup with a 4 ns budget on every scan port.
+In route-3 the shift mode misses hold at the first flop of seven chains, from ``scan_in[0:5]`` and ``scan_in[8]``, by up to 47.0 ps at SS and 35.7 ps at FF (``timing_shift_ss.rpt`` and ``timing_shift_ff.rpt``, listed in ``signoff/pending``).
+The flow now places delay cells behind each ``scan_in`` port for this, so check the shift reports of the run you integrate.
+While they show a miss, give every ``scan_in`` bit at least 50 ps of external delay after the mean ``clk`` arrival (``pclk`` for ``scan_in[8]``) at every corner.
 
 Power
 =====
 
-The block's supply pins, ``VDD`` and ``VSS``, are its M7 straps.
-Connect them to the chip grid from M8.
-The block's static IR drop is held within 3% of each rail, measured from its M7 pins, with 2.0 mW for each 256x128 SRAM and 1.2 mW for each 256x64 and 128x64 SRAM.
-The chip grid's drop to those pins adds to it, and the SoC's budget for the rails at the block must allow for both.
+The block's supply pins, ``VDD`` and ``VSS``, are its M7 straps: 15 of each, 0.544 um wide, running from y 2.151 to 194.409 um at a pitch of 10.8 um, ``VDD`` from x 5.072 um and ``VSS`` from x 3.888 um (left edges).
+Connect them to the chip grid from M8, over their whole length where your grid allows.
+Below M7 the block has M5 and M6 straps at a 5.4 um pitch, M1 and M2 rails on the rows, and M5 straps at a 2.7 um pitch over the SRAMs' M4 supply pins.
+The keep-out has no grid below M5.
+Use ``ugs_supplies.v`` for LVS at the top, since ``ugs.v`` leaves out the supply connections.
 
-Hand-off views
-==============
-
-``make gds views`` builds every view from the final routed database into ``build/flow/results`` and ``build/flow/views``.
+The limit for static IR drop is 3% of the supply on each rail, for the block and the chip grid together (``ir_drop_pct`` in ``signoff/ugs.limits.toml``).
+The block takes the share below, measured from its M7 pins by sign-off's IR analysis of route-3 (``build/signoff/ugs/ir/VDD.log`` and ``VSS.log``), and your grid's drop to those pins must stay within the rest.
+These are estimates, because the power rests on the SRAMs' Liberty views and on 2.0 mW for each 256x128 SRAM and 1.2 mW for each 256x64 and 128x64 SRAM.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
 
-   * - View
-     - Contents
-   * - GDS
-     - the layout of ``ugs``
-   * - LEF
-     - outline, pins, and every layer up to M7 covered whole, except the keep-out on M1 to M4
-   * - Liberty
-     - the timing model of the block at SS and at FF, in the ``func`` mode, each written with that corner's views alone and without driving cells on the ports, with the outline's area and ``VDD`` and ``VSS`` as pg_pins
-   * - Netlist
-     - the final Verilog netlist with scan inserted
-   * - SPEF
-     - the block's extracted parasitics, from the kit's one set of extraction rules
-   * - SDC
-     - the ``func`` constraints as the final session read them; the ``shift`` constraints are ``flow/constraints/shift.sdc``
+   * - Rail
+     - Worst drop in the block
+     - Share of the supply
+     - Left for the chip grid
+   * - ``VDD``
+     - 5.09 mV
+     - 0.73%
+     - 2.27% (15.9 mV at 0.7 V)
+   * - ``VSS``
+     - 4.64 mV
+     - 0.66%
+     - 2.34% (16.4 mV)
 
-``make check-final`` reads the LEF and both Liberty views into a small top level (``tests/views/top.v``), one session a corner, and checks their pins against the netlist, their arcs against the SDC, and that the fast view is faster than the slow one.
-No chip top level has read them yet.
+The block draws 53.8 mW on the bench workload at 900 MHz (estimate, sign-off's power analysis of route-3, ``runs/signoff.csv``).
 
-The SRAM macros of the kit have typical-only timing views.
-Every timing figure that passes through an SRAM, in the Liberty view and in the reports, is therefore an estimate.
+SRAM views
+==========
+
+The block holds seven SRAM macros of the kit (four ``fakeram_256x128``, two ``fakeram_256x64``, one ``fakeram7_128x64``).
+The kit gives them a typical Liberty view only, which the block uses at both corners with a 10% derate.
+Every slack on a path through an SRAM, in the Liberty models, the timing reports and the figures above, is therefore an estimate, as are the power and the IR drop.
+The SRAMs have no layout in the kit and are empty cells in ``ugs.gds``, so DRC and LVS at the top treat them as black boxes too.
 
 Reading correlation values
 ==========================
@@ -130,3 +396,23 @@ While ``HOLD`` is set no new set starts correlating.
 The block stops taking sets once both set slots are occupied.
 The channel estimator is then held, and the precoder receives no groups.
 Set ``HOLD`` only where the system can accept that pause, for example in bring-up or diagnosis, and clear it as soon as the read is finished.
+
+Rebuilding the views
+====================
+
+From a clean checkout, with the tools listed in the README installed:
+
+.. code-block:: sh
+
+   make views THREADS=8
+   make check-final check-final-selftest THREADS=8
+
+``make views`` runs the flow from synthesis to the final database and the GDS, which takes about four hours on 8 threads (detailed routing alone needs about 27 GB), and then writes the views.
+The views alone take about 15 minutes on 4 threads: one session each for the LEF, the SPEF, the netlists and each Liberty model, and one for each mode and corner of the SDC and timing report (``flow/scripts/views_timing.tcl``).
+A change to a constraint file or a view script rebuilds the views only.
+
+``make check-final`` checks the views against the layout and against each other (``scripts/check_views.py``): the GDS, the LEF's pins, supply pins and obstructions against the final database, the SPEF's ports, both Liberty models against the netlist and the SDC, a top level per corner (``tests/views/top.v``), each hand-off SDC in a session of its own (``tests/views/sdc.tcl``) and each timing report.
+It also writes the register file table (``build/flow/checks/regfile_table.rst``, from ``scripts/regfile_table.py``).
+``make check-final-selftest`` runs each of those checks on a damaged copy, which it must fail.
+
+``make runs-timing RUN=NAME`` writes a short excerpt of the four timing reports and the register file table to ``runs/timing-NAME.rst`` (``scripts/timing_excerpt.py``), for the run's record.

@@ -74,13 +74,22 @@ proc annotate_parasitics {} {
   puts "views: parasitics $::parasitics"
 }
 
-# Read the SDC with the built tree, then annotate again
+# Read the SDC of MODE (func unless set) with the built tree, then annotate again
 # The SDC's port budgets are measured on the parasitics present, and its set_load is timed wrongly on
 # parasitics that were read before it.
 proc read_constraints {} {
+  set ::mode func
+  if {[info exists ::env(MODE)]} {
+    set ::mode $::env(MODE)
+  }
+  switch -- $::mode {
+    func { set ::sdc_file $::env(FUNC_SDC) }
+    shift { set ::sdc_file $::env(SHIFT_SDC) }
+    default { error "MODE holds $::mode, expected func or shift" }
+  }
   annotate_parasitics
   set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $::sdc_file
   set_propagated_clock [all_clocks]
   annotate_parasitics
 }

@@ -1,5 +1,5 @@
-# Final netlists and constraints
-# Both corners are loaded as in the flow, so that the SDC's reference registers suit both.
+# Final netlists
+# Both corners are loaded as in the flow.
 source $::env(FLOW_DIR)/scripts/views_corner.tcl
 read_constraints
 
@@ -20,11 +20,7 @@ set netlist $::env(VIEWS_DIR)/$design.v
 write_verilog -remove_cells $physical_only $netlist
 set supplied $::env(VIEWS_DIR)/${design}_supplies.v
 write_verilog -include_pwr_gnd $supplied
-
-# Write the constraints as read
-set sdc $::env(VIEWS_DIR)/${design}_func.sdc
-write_sdc -no_timestamp $sdc
-foreach file [list $netlist $supplied $sdc] {
+foreach file [list $netlist $supplied] {
   puts "views: wrote $file ([file size $file] bytes)"
 }
 puts "views: parasitics $::parasitics"
