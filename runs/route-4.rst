@@ -1,0 +1,81 @@
+route-4: the closure flow from a fresh clone
+============================================
+
+route-4 builds the design from a fresh clone with every closure change of this round: synthesis sorted before
+renaming (synth-repro), delay cells at the ``scan_in`` ports and shift-mode hold repair after the tree and at
+global route (shift-1), scan chains ordered by clock leaf (tree-1), and the ECO that locks unchanged cells and
+unwires the router's split wire ends (eco-4). It ran on 8 threads. Synthesis to detailed route ran as
+``make grt`` and ``make route`` in a clone of 8b4d684. The clone was then updated to b8f2b88, whose changes
+touch only the ECO, the views and the own checks, and ``make signoff SIGNOFF_FLAGS=--record`` went on from the
+ECO. The stages up to detailed routing were not run again, because their inputs' content had not changed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Func setup WNS, SS (ps)
+     - Func hold WNS (ps)
+     - Shift hold WNS (ps)
+     - Hold buffers (func, shift)
+   * - Synthesis
+     - 2 min
+     - not timed
+     - not timed
+     - not timed
+     - none (69,029 cells, sha256 ``e6602e3f...c98e344``, as in synth-repro)
+   * - Placement
+     - 21 min
+     - +85.7
+     - +30.6 (SS)
+     - not timed
+     - none
+   * - Tree
+     - 3 min
+     - +46.6
+     - +9.1 (FF)
+     - -1.0 (SS) before repair, +9.1 (FF) after
+     - 845, 40
+   * - Global route
+     - 5 min
+     - +16.5
+     - +10.1 (FF)
+     - +4.6 (FF) before repair, +10.1 (FF) after
+     - 70, 9
+   * - Detailed route
+     - 86 min, peak 27.2 GB
+     - see the next row
+     - see the next row
+     - see the next row
+     - none (no router marker)
+   * - ECO, extracted, before repair
+     - 2 min
+     - +59.7
+     - -1.9 (FF)
+     - +9.0 (SS), -1.9 (FF)
+     - 1 func hold buffer
+
+Placement, with the 27 ``scan_in`` delay cells, gave the same setup slack as synth-repro's two placements
+(+85.65 ps), whose flow had no delay cells. The chain order raised the neighbour pairs on one leaf from 1,939 to
+7,102, and the tree's hold repair added 845 buffers (route-3: 2,680). The shift session after the tree found a
+-1.0 ps hold miss at SS and repaired it with 40 buffers, and the one at global route repaired 4.6 ps at FF with 9.
+Global route ended with no overflow (M2 84.6% and M3 78.6% of their derated capacity).
+
+Detailed routing waited 48 minutes for memory, since another detailed route was running, and then took 86
+minutes to no marker::
+
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 10:43:25, elapsed time = 01:26:22, memory = 22763.95 (MB), peak = 27185.30 (MB)
+
+On the extracted layout, func setup was +59.7 ps at SS and func hold -1.9 ps at FF on one path, which the shift
+report ahead of the ECO also showed. The ECO inserted one hold buffer, locked the other 70,772 cells while
+legalising, and touched two nets. Its route first took off the wires of four nets whose pieces end on a gcell
+line over a pin::
+
+    eco: 70772 cells locked during legalization at 102 s
+    eco: 2 nets touched, 0 wires taken off at 105 s
+    eco route: 4 nets end on a pin at a gcell line, 4 wires taken off at 13 s

@@ -10,9 +10,10 @@ SRAM macros. The design is described in `doc/specification.rst` and its ports an
 
 <img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: routed to GDS by `make signoff` from a clean checkout, sign-off not passed.** The last full sign-off
-run (route-3, commit 88abfce) passes 24 checks. Routing and electrical failed only because their pending rows no
-longer cover a miss (the rows are now removed), and shift-mode hold on `scan_in` paths is open. The RTL is frozen.
+**Status: not signed off.** route-4 (commit b8f2b88, `runs/route-4.rst`) is the closure run of this round:
+synthesis to detailed route with no router marker, and the ECO on the extracted layout in progress when this
+was written. Its sign-off run has not finished, so the sign-off figures below are still those of route-3
+(commit 88abfce). The RTL is frozen.
 
 ## Targets and results
 
@@ -21,16 +22,17 @@ reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) at SS with OCV | setup WNS +31.4 ps at SS in sign-off (func), TNS 0 | route-3 |
-| Hold | 8 ps uncertainty, every corner | func: met at every corner. shift: -47.0 ps at SS on `scan_in[0]` to an SI pin, 7 endpoints (open) | route-3 |
+| Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +31.4 ps at SS (func), TNS 0. route-4 on its extracted layout before the ECO: +59.7 ps | route-3 (88abfce), route-4 (b8f2b88) |
+| Hold, func | 8 ps uncertainty, every corner | sign-off: met at every corner. route-4 extracted: -1.9 ps at FF before the ECO, +0.3 ps after its one buffer | route-3, route-4 |
+| Hold, shift | 8 ps uncertainty, every corner | sign-off: -47.0 ps at SS on `scan_in` to SI (route-3). route-4 extracted: +9.0 ps at SS, -1.9 ps at FF on the path that the ECO repairs in func | route-3, route-4 |
 | APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-3 |
-| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +21.2 ps (SS) and +12.4 ps (FF) from the mean (limit 55.6), clk spread 64.6 ps at SS | route-3, `make check-final` |
+| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +21.2 ps (SS) and +12.4 ps (FF) from the mean (limit 55.6) | route-3, `make check-final` |
 | Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
-| Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized, 72,320 placed cells in the final layout | route-2 |
-| Outline | aspect at most 1.2, 53% starting utilization | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um, 52.97% at floorplan, 57.2% final | route-2 |
-| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid, M1-M4 obstructions | route-3, `make check-final` |
-| Layers | signals on M1 to M7 | M2 to M7, 545,754 um of wire | route-3 |
-| Routing | no DRC marker | no router marker; KLayout deck clean | route-3 |
+| Size | 104,000 cells at most (planned 52,000) | 69,029 synthesized, 74,739 placed cells at detailed route | route-4 |
+| Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um (32,437.1 um2) | route-3, route-4 |
+| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-3, `make check-final` |
+| Layers | signals on M1 to M7 | M2 to M7 | route-3, route-4 |
+| Routing | no DRC marker | route-3: no router marker, KLayout deck clean. route-4: no router marker after detailed route | route-3, route-4 |
 | Vt mix | SLVT at most 28% of cells | 0.23% | route-3, `scripts/check_vt.py` |
 | Register file | flops and muxes in one region | 1,578.0 um2 in route-2 (limit 1,827.1); worst read port +219.5 ps at SS in route-3 | route-2, route-3, `make check-final` |
 | Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-3 |
@@ -42,31 +44,35 @@ reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views 
 ## RTL freeze
 
 The RTL is frozen at commit d4b06bf, the RTL that every run since place-4 was built from. Scan, the clock
-tree, routing and the full sign-off run called for no RTL change. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in `runs/`.
+tree, routing and the closure work called for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in `runs/`.
+
+## Closure
+
+| Class | Before | After | Runs |
+|---|---|---|---|
+| Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route, reported on the extracted layout; +10.1 ps at FF at global route, +9.0 ps at SS and -1.9 ps at FF extracted | shift-1, shift-2, route-4 |
+| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | DRT-1231 gone once the router's split wire ends on pins are unwired; the route then stopped with DRT-0206 on route-3's data (open) | eco-4, route-4 |
+| Reproducible synthesis | a different netlist on every build | one sha256 in eight builds and in route-4; placement byte-identical in two copies | synth-repro, route-4 |
+| Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (845 in route-4), setup +48.0 ps against +44.3 | tree-1, route-4 |
+| Sign-off | SIGNOFF FAIL (route-3) | not finished on route-4 | route-3, route-4 |
 
 ## What is open
 
-The last full sign-off run, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 88abfce (route-3 in
-`runs/route-3.rst`, figures in `runs/signoff.csv`), ended SIGNOFF FAIL.
-
-- Routing and electrical failed because `signoff/pending` still listed the M4 markers and the SE slews, which
-  route-3 no longer has. Those rows are removed; the two checks have not been run again since.
-- Shift-mode hold: 7 endpoints from `scan_in[0]` to the SI pin of its first scan flop miss by up to 47.0 ps at SS.
-  The flow times the `func` mode alone. This row stays in `signoff/pending`.
-- The ECO's incremental detailed route stopped with DRT-1231 on a scan pin in all three runs (eco-1, eco-2,
-  route-3), so the stage routes every net again, which doubles the routing time.
-
-Other weaknesses:
-
-- Synthesis gives a different netlist on every run, even in one folder: two runs in one path and two in other
-  paths gave four netlists with equal per-unit cell counts and areas and different net names, and logs equal
-  apart from paths and times. The cause is not found.
+- Sign-off of route-4 has not finished. `signoff/pending` still lists the shift hold of route-3.
+- The ECO's incremental detailed route: with the split wire ends unwired it ran past DRT-1231 on route-3's
+  data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), and about 1,530 markers appear in
+  its first iterations although the first route ended with none (eco-4). This is listed in `signoff/pending` as a
+  router fault (`tool:`), and the full reroute on the kept guides stays as the fallback.
+- The ECO repairs func alone. Shift is reported on the extracted layout ahead of it.
+- `make signoff` was not run twice in one piece, so the repeat of the routed and signed-off figures is not shown.
+  Synthesis and placement repeat byte for byte (synth-repro, route-4).
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
-- The tree stage adds about 2,700 hold buffers, mostly on scan paths.
 - The hand-off views are read back by a small test top level only (`make check-final`), not by a chip top.
 - At LANES 6 and 7 every functional test passes, but the cycle targets are missed as the cycle budget predicts
   (`make lanes` fails, runs/lanes-1.rst). Gate-level simulation, coverage and mutants ran at 8 lanes only.
+
+No locked limit was found to misstate the requirements.
 
 ## Building and testing
 
@@ -84,7 +90,9 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 |---|---|
 | `make synth floorplan pdn place cts grt` | the flow to global route, each stage redone only when its inputs' content changes |
 | `make route eco fill final gds` | detailed route, the ECO on the extracted routed layout (kept as routed when its repair changes nothing), fill, final database and GDS |
-| `make views` | abstract LEF, SPEF, Liberty at SS and FF, netlists and SDC in `build/flow/views` |
+| `make views` | GDS, abstract LEF, SPEF, both netlists, Liberty at SS and FF, a standalone SDC and a timing report for each mode and corner, in `build/flow/views` |
+| `make tree-report` | the clock tree at SS and FF: levels, gates, latency and skew by sink group, scan neighbours on one leaf |
+| `make runs-timing RUN=name` | the short timing excerpt of the views for `runs/` |
 | `make check-final` | own checks on the final layout: floorplan and scan, Vt mix, clock arrivals at the port registers, register file, scan shift through every chain, four-state simulation, hand-off views read back by a top level |
 | `make check-final-selftest` | each of those checks run on a bad input, which it must fail |
 | `make signoff` | the flow to GDS and the views, both own-check targets, then `signoff run signoff/ugs.toml` (`SIGNOFF_FLAGS=--record` records its figures) |
@@ -95,9 +103,9 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
-On 8 threads, placement took about 15 minutes, the tree and global route about 3 minutes each, detailed
-routing 78 minutes (27 GB), the ECO's failed incremental route about 40 minutes and its full route 73, GDS and
-views a few minutes, and the sign-off run 16 minutes (route-3).
+On 8 threads, synthesis took 2 minutes, placement 21, the tree and global route with their shift sessions 3
+and 5, and detailed routing 86 minutes with a peak of 27.2 GB (route-4). In route-3 the ECO's failed incremental
+route took about 40 minutes and its full route 73, GDS and views a few minutes, and the sign-off run 16 minutes.
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
