@@ -79,3 +79,12 @@ line over a pin::
     eco: 70772 cells locked during legalization at 102 s
     eco: 2 nets touched, 0 wires taken off at 105 s
     eco route: 4 nets end on a pin at a gcell line, 4 wires taken off at 13 s
+
+The incremental route then read back the routed layout with about 1,500 markers, as in eco-4::
+
+    [INFO DRT-0199]   Number of violations = 1503.
+    [INFO DRT-0199]   Number of violations = 1491.
+    [INFO DRT-0199]   Number of violations = 1491.
+
+It had passed the iterations where DRT-1231 used to stop it, and was still running at the time of this record
+(an hour in). Fill, GDS, the views, the own checks and the sign-off run of route-4 had not run yet.
