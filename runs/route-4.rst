@@ -86,5 +86,13 @@ The incremental route then read back the routed layout with about 1,500 markers,
     [INFO DRT-0199]   Number of violations = 1491.
     [INFO DRT-0199]   Number of violations = 1491.
 
-It had passed the iterations where DRT-1231 used to stop it, and was still running at the time of this record
-(an hour in). Fill, GDS, the views, the own checks and the sign-off run of route-4 had not run yet.
+It passed the iterations where DRT-1231 used to stop it, cleared the markers in its fourth iteration and then
+stopped in the connectivity check after 62 minutes, as in eco-4, without naming a net::
+
+        Completing 100% with 4 violations.
+    [INFO DRT-0180] Post processing.
+    [ERROR DRT-0206] checkConnectivity error.
+
+So DRT-0206 repeats on a second routed database. The Makefile then took off all 70,843 signal wires and routed
+again on the kept guides. That full route was still running at the time of this record, and fill, GDS, the views,
+the own checks and the sign-off run of route-4 had not run yet.

@@ -52,7 +52,7 @@ review or a failing test, and is recorded in `runs/`.
 | Class | Before | After | Runs |
 |---|---|---|---|
 | Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route, reported on the extracted layout; +10.1 ps at FF at global route, +9.0 ps at SS and -1.9 ps at FF extracted | shift-1, shift-2, route-4 |
-| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | DRT-1231 gone once the router's split wire ends on pins are unwired; the route then stopped with DRT-0206 on route-3's data (open) | eco-4, route-4 |
+| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | DRT-1231 gone once the router's split wire ends on pins are unwired; the route then stopped with DRT-0206 on route-3's and route-4's data (open), and the full reroute ran | eco-4, route-4 |
 | Reproducible synthesis | a different netlist on every build | one sha256 in eight builds and in route-4; placement byte-identical in two copies | synth-repro, route-4 |
 | Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (845 in route-4), setup +48.0 ps against +44.3 | tree-1, route-4 |
 | Sign-off | SIGNOFF FAIL (route-3) | not finished on route-4 | route-3, route-4 |
@@ -61,7 +61,7 @@ review or a failing test, and is recorded in `runs/`.
 
 - Sign-off of route-4 has not finished. `signoff/pending` still lists the shift hold of route-3.
 - The ECO's incremental detailed route: with the split wire ends unwired it ran past DRT-1231 on route-3's
-  data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), and about 1,530 markers appear in
+  data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), again on route-4's, and about 1,500 markers appear in
   its first iterations although the first route ended with none (eco-4). This is listed in `signoff/pending` as a
   router fault (`tool:`), and the full reroute on the kept guides stays as the fallback.
 - The ECO repairs func alone. Shift is reported on the extracted layout ahead of it.
