@@ -94,5 +94,54 @@ stopped in the connectivity check after 62 minutes, as in eco-4, without naming 
     [ERROR DRT-0206] checkConnectivity error.
 
 So DRT-0206 repeats on a second routed database. The Makefile then took off all 70,843 signal wires and routed
-again on the kept guides. That full route was still running at the time of this record, and fill, GDS, the views,
-the own checks and the sign-off run of route-4 had not run yet.
+again on the kept guides, in 90 minutes to no marker (peak 28.6 GB). Fill and GDS followed.
+
+Sign-off
+--------
+
+To finish within the session, ``signoff run -j 7 --record --out build/signoff-par signoff/ugs.toml`` was started
+by hand as soon as the GDS was written, alongside the views of ``make signoff``. It ended::
+
+    FAIL  slack        39 of 40 items passed
+            fail pending/hold/shift/*: nothing fails under the pending row ugs:slack:hold/shift/*: remove the row
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 104.29 ps (at most 60), u_loader.beat_metric[1]$_DFFE_PP_/CLK; 1 of 8722 pins over
+            fail slew/shift/TT: 104.29 ps (at most 60), u_loader.beat_metric[1]$_DFFE_PP_/CLK; 1 of 8722 pins over
+    SIGNOFF FAIL ugs (not signed off): 25 passed; failed: slack, clocks
+
+Every timing check passed in both modes at every corner: setup +40.9 ps at SS, worst hold +1.5 ps. The shift
+hold of route-3 is closed, so its pending row is removed. DRC, LVS, routing, grid, IR, power, electrical and the
+gate-level simulation passed. One clock pin misses the clock slew limit at TT after the full reroute. It is not
+diagnosed yet and stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - route-3
+     - route-4
+   * - Setup WNS, SS
+     - +31.4 ps
+     - +40.9 ps
+   * - Worst hold, every mode and corner
+     - -47.0 ps (shift, SS)
+     - +1.5 ps
+   * - Hold buffers at the tree
+     - 2,680
+     - 845
+   * - Cell area
+     - 10,165.6 um2
+     - 9,987.7 um2
+   * - Wire
+     - 545,754 um
+     - 539,200 um
+   * - Power (estimate)
+     - 53.8 mW
+     - 53.8 mW
+   * - Failed checks
+     - routing, electrical (stale rows), slack (shift hold)
+     - slack (stale row), clocks (one clock pin slew at TT)
+
+Not done: ``make check-final`` and its self-test, the tree report and ``make signoff``'s own sign-off run were
+still running when this was recorded, so the own checks have not been seen on route-4. ``signoff run --release``
+was not run, and release 1.0 is not cut. ``make signoff`` was not run twice.

@@ -10,10 +10,11 @@ SRAM macros. The design is described in `doc/specification.rst` and its ports an
 
 <img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: not signed off.** route-4 (commit b8f2b88, `runs/route-4.rst`) is the closure run of this round:
-synthesis to detailed route with no router marker, and the ECO on the extracted layout in progress when this
-was written. Its sign-off run has not finished, so the sign-off figures below are still those of route-3
-(commit 88abfce). The RTL is frozen.
+**Status: not signed off.** route-4 (commit b8f2b88, `runs/route-4.rst`) ran from a fresh clone to GDS and
+a full sign-off run, which ended SIGNOFF FAIL with 25 checks passed. Every timing check passed in both modes at
+every corner, and the shift hold of route-3 is closed. One clock pin misses the clock slew limit at TT (104.29 ps
+against 60) after the ECO's full reroute, and the pending row for the closed shift miss still stood during the
+run (it is now removed). The RTL is frozen.
 
 ## Targets and results
 
@@ -22,22 +23,22 @@ reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +31.4 ps at SS (func), TNS 0. route-4 on its extracted layout before the ECO: +59.7 ps | route-3 (88abfce), route-4 (b8f2b88) |
-| Hold, func | 8 ps uncertainty, every corner | sign-off: met at every corner. route-4 extracted: -1.9 ps at FF before the ECO, +0.3 ps after its one buffer | route-3, route-4 |
-| Hold, shift | 8 ps uncertainty, every corner | sign-off: -47.0 ps at SS on `scan_in` to SI (route-3). route-4 extracted: +9.0 ps at SS, -1.9 ps at FF on the path that the ECO repairs in func | route-3, route-4 |
+| Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +40.9 ps at SS, TNS 0 | route-4 (b8f2b88) |
+| Hold, func and shift | 8 ps uncertainty, every corner | sign-off: met in both modes at every corner, worst +1.5 ps | route-4 |
 | APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-3 |
 | Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +21.2 ps (SS) and +12.4 ps (FF) from the mean (limit 55.6) | route-3, `make check-final` |
 | Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
-| Size | 104,000 cells at most (planned 52,000) | 69,029 synthesized, 74,739 placed cells at detailed route | route-4 |
+| Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized (sign-off's count), 74,740 placed cells, cell area 9,987.7 um2 | route-4 |
 | Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um (32,437.1 um2) | route-3, route-4 |
 | Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-3, `make check-final` |
 | Layers | signals on M1 to M7 | M2 to M7 | route-3, route-4 |
-| Routing | no DRC marker | route-3: no router marker, KLayout deck clean. route-4: no router marker after detailed route | route-3, route-4 |
+| Routing | no DRC marker | no router marker, KLayout deck clean, 539,200 um of wire | route-4 |
 | Vt mix | SLVT at most 28% of cells | 0.23% | route-3, `scripts/check_vt.py` |
 | Register file | flops and muxes in one region | 1,578.0 um2 in route-2 (limit 1,827.1); worst read port +219.5 ps at SS in route-3 | route-2, route-3, `make check-final` |
-| Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-3 |
+| Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-4 |
 | IR drop | 3% per rail, static | 0.78% VDD, 0.67% VSS (estimate, same SRAM power) | route-2 |
-| LVS, antennas, grid | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-3 |
+| LVS, antennas, grid, IR | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-4 |
+| Clock slew | 60 ps at TT | one clock pin at 104.29 ps (open) | route-4 |
 | Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | bench-1, route-2 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | bench-1 |
 
@@ -51,15 +52,18 @@ review or a failing test, and is recorded in `runs/`.
 
 | Class | Before | After | Runs |
 |---|---|---|---|
-| Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route, reported on the extracted layout; +10.1 ps at FF at global route, +9.0 ps at SS and -1.9 ps at FF extracted | shift-1, shift-2, route-4 |
+| Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route; shift hold met in sign-off at every corner | shift-1, shift-2, route-4 |
 | Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | DRT-1231 gone once the router's split wire ends on pins are unwired; the route then stopped with DRT-0206 on route-3's and route-4's data (open), and the full reroute ran | eco-4, route-4 |
 | Reproducible synthesis | a different netlist on every build | one sha256 in eight builds and in route-4; placement byte-identical in two copies | synth-repro, route-4 |
 | Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (845 in route-4), setup +48.0 ps against +44.3 | tree-1, route-4 |
-| Sign-off | SIGNOFF FAIL (route-3) | not finished on route-4 | route-3, route-4 |
+| Sign-off | SIGNOFF FAIL: stale rows, shift hold (route-3) | SIGNOFF FAIL: stale shift row (removed), one clock pin slew at TT (route-4) | route-3, route-4 |
 
 ## What is open
 
-- Sign-off of route-4 has not finished. `signoff/pending` still lists the shift hold of route-3.
+- One clock pin, `u_loader.beat_metric[1]$_DFFE_PP_/CLK`, has 104.29 ps of slew at TT (limit 60) after the ECO's
+  full reroute (route-4). It is not diagnosed yet and stands in `signoff/pending`.
+- `make check-final`, its self-test and the tree report had not finished on route-4 when it was recorded, and
+  release 1.0 is not cut (`signoff run --release` not run).
 - The ECO's incremental detailed route: with the split wire ends unwired it ran past DRT-1231 on route-3's
   data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), again on route-4's, and about 1,500 markers appear in
   its first iterations although the first route ended with none (eco-4). This is listed in `signoff/pending` as a
