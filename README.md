@@ -26,15 +26,15 @@ reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views 
 | Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +40.9 ps at SS, TNS 0 | route-4 (b8f2b88) |
 | Hold, func and shift | 8 ps uncertainty, every corner | sign-off: met in both modes at every corner, worst +1.5 ps | route-4 |
 | APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-3 |
-| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +21.2 ps (SS) and +12.4 ps (FF) from the mean (limit 55.6) | route-3, `make check-final` |
+| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +37.1 ps (SS) and +32.9 ps (FF) from the mean (limit 55.6), clk spread 71.3 ps at SS | route-4, `make check-final` |
 | Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
 | Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized (sign-off's count), 74,740 placed cells, cell area 9,987.7 um2 | route-4 |
 | Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um (32,437.1 um2) | route-3, route-4 |
 | Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-3, `make check-final` |
 | Layers | signals on M1 to M7 | M2 to M7 | route-3, route-4 |
 | Routing | no DRC marker | no router marker, KLayout deck clean, 539,200 um of wire | route-4 |
-| Vt mix | SLVT at most 28% of cells | 0.23% | route-3, `scripts/check_vt.py` |
-| Register file | flops and muxes in one region | 1,578.0 um2 in route-2 (limit 1,827.1); worst read port +219.5 ps at SS in route-3 | route-2, route-3, `make check-final` |
+| Vt mix | SLVT at most 28% of cells | 0.25% | route-4, `scripts/check_vt.py` |
+| Register file | flops and muxes in one region | 1,578.0 um2 (limit 1,827.1); worst read port +223.6 ps at SS, +630.8 ps at FF | route-4, `make check-final` |
 | Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-4 |
 | IR drop | 3% per rail, static | 0.78% VDD, 0.67% VSS (estimate, same SRAM power) | route-2 |
 | LVS, antennas, grid, IR | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-4 |
@@ -62,8 +62,8 @@ review or a failing test, and is recorded in `runs/`.
 
 - One clock pin, `u_loader.beat_metric[1]$_DFFE_PP_/CLK`, has 104.29 ps of slew at TT (limit 60) after the ECO's
   full reroute (route-4). It is not diagnosed yet and stands in `signoff/pending`.
-- `make check-final`, its self-test and the tree report had not finished on route-4 when it was recorded, and
-  release 1.0 is not cut (`signoff run --release` not run).
+- `make check-final` passed on route-4. Its self-test and the tree report had not finished when it was recorded,
+  and release 1.0 is not cut (`signoff run --release` not run).
 - The ECO's incremental detailed route: with the split wire ends unwired it ran past DRT-1231 on route-3's
   data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), again on route-4's, and about 1,500 markers appear in
   its first iterations although the first route ended with none (eco-4). This is listed in `signoff/pending` as a
