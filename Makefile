@@ -86,7 +86,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place
 # Clock tree: SRAM clocks on the register tree, setup and hold repair at SS and FF
 cts: $(RESULTS_DIR)/4_cts.odb
 CTS_FILES := $(RESULTS_DIR)/3_place.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/cts.tcl \
-  $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/grt_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
+  $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_strays.tcl $(SCRIPTS)/clock_slews.tcl $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/grt_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(STAMPS)/cts: $(RESULTS_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $(CTS_FILES) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_ROUTING_LAYER)
@@ -96,7 +96,7 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts
 
 # Global routing, timing on its parasitics, congestion map
 grt: $(RESULTS_DIR)/5_1_grt.odb
-GRT_FILES := $(RESULTS_DIR)/4_cts.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fence.tcl \
+GRT_FILES := $(RESULTS_DIR)/4_cts.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slews.tcl $(SCRIPTS)/fence.tcl \
   $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/grt_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(STAMPS)/grt: $(RESULTS_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $(GRT_FILES) -- $(KIT_SETTINGS) $(FF_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \

@@ -146,6 +146,8 @@ foreach inst [$block getInsts] {
 adopt_fenced_cells
 detailed_placement
 progress "moved $moved tree buffers toward their sinks"
+source $::env(FLOW_DIR)/scripts/clock_strays.tcl
+progress "stray registers on the tree moved"
 
 # Order the scan chains by clock leaf
 # Done on the legalised tree before any timing, so that hold repair sees the new shift paths.
@@ -200,6 +202,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
+source $::env(FLOW_DIR)/scripts/clock_slews.tcl
+report_clock_slews $reports/4_cts_clock_slew.txt
 
 # Report the tree
 report_clock_skew -setup -digits 1 > $reports/4_cts_clock.txt

@@ -43,11 +43,13 @@ set_case_analysis 0 [get_ports scan_en]
 reroute_repairs
 progress "design repaired"
 
+# The hold margin is 20 ps here, against 10 at the tree: in route-4 one func path lost 12 ps from global route
+# (+10.1 ps at FF) to the extracted layout (-1.9 ps), and its one-buffer repair cost the ECO a full reroute.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 20 -allow_setup_violations
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 reroute_repairs
@@ -83,6 +85,8 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fo
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
+source $::env(FLOW_DIR)/scripts/clock_slews.tcl
+report_clock_slews $reports/5_1_grt_clock_slew.txt
 report_clock_skew -setup -digits 1 > $reports/5_1_grt_clock.txt
 report_clock_skew -hold -digits 1 >> $reports/5_1_grt_clock.txt
 report_clock_latency -digits 1 >> $reports/5_1_grt_clock.txt
