@@ -6,6 +6,7 @@ The plan was reviewed independently, against the requirements alone.
 Each finding below was shown with a concrete failing case and has been fixed in the plan, except R8, which is answered with a reason.
 Findings S1 to S3 come from a second review of the fixed plan.
 Bench runs are named by their plusarg.
+The fixes and their tests stand in release 1.0 of ``ugs``.
 
 .. list-table::
    :header-rows: 1

@@ -5,11 +5,11 @@ UGS integration guide
 The UGS block is delivered as one flat hard macro, ``ugs``, for the single instance on the SoC.
 It sits between the channel estimator, which drives its channel stream, and the precoder, which takes its group stream, and it is configured and read over APB.
 The ports and their behaviour are specified in *UGS interface*.
-This guide gives you what you need to place, clock, constrain, test and power the block in your top level.
+This guide describes release 1.0 of ``ugs`` and gives you what you need to place, clock, constrain, test and power the block in your top level.
 
-Figures come from run route-3 (commit 88abfce, ``runs/route-3.rst``, ``runs/signoff.csv``), and each table names the report it is taken from.
-When a later run replaces route-3, rebuild the views and copy the new figures from the same reports.
-The timing of route-3 is summarized in ``runs/timing-route-3.rst``, which ``make runs-timing`` writes for each run.
+Figures come from run route-5 (commit 91a5c2c, ``runs/route-5.rst``, ``runs/signoff.csv``), and each table names the report it is taken from.
+When a later run replaces route-5, rebuild the views and copy the new figures from the same reports.
+The timing of route-5 is summarized in ``runs/timing-route-5.rst``, which ``make runs-timing`` writes for each run.
 Every path that passes through an SRAM, and the power and IR drop, rest on the SRAMs' typical-only Liberty views and are estimates (see SRAM views).
 
 Hand-off views
@@ -52,7 +52,7 @@ The outline is fixed (``die_area_um2`` at most 32,500 in ``signoff/ugs.limits.to
 
 Pins are 0.024 um wide and 0.5 um deep, on M5 along the south edge and on M4 along the west and east edges.
 The north edge has no pins.
-The table lists the pins of each edge in order, from west to east on the south edge and from south to north on the west and east edges, with the centre of the first and last pin of each group (run route-3, ``tests/views/layout.tcl`` on the final database).
+The table lists the pins of each edge in order, from west to east on the south edge and from south to north on the west and east edges, with the centre of the first and last pin of each group (run route-5, ``tests/views/layout.tcl`` on the final database).
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,8 @@ The two clocks need no phase relation, because every crossing between them insid
 Insertion delay
 ---------------
 
-The block's registers see ``clk`` about 370 ps after its pin at SS and about 220 ps at FF.
-The table gives the clock arrival at the registers on port paths (the port registers) and at all registers, midway between the early and late arrival under the 5% OCV derates, with the SDC's ``BUFx2`` driving the clock pin (run route-3, ``build/flow/checks/clocks_ss.txt`` and ``clocks_ff.txt`` from ``flow/scripts/report_clocks.tcl``).
+The block's registers see ``clk`` about 390 ps after its pin at SS and about 230 ps at FF.
+The table gives the clock arrival at the registers on port paths (the port registers) and at all registers, midway between the early and late arrival under the 5% OCV derates, with the SDC's ``BUFx2`` driving the clock pin (run route-5, ``build/flow/checks/clocks_ss.txt`` and ``clocks_ff.txt`` from ``flow/scripts/report_clocks.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -144,32 +144,32 @@ The table gives the clock arrival at the registers on port paths (the port regis
      - All registers, mean (ps)
      - All registers, spread (ps)
    * - ``clk``, SS
-     - 369.2 to 395.5 (165 registers)
-     - 26.3
-     - 374.2
-     - 64.6
+     - 386.0 to 421.2 (165 registers)
+     - 35.2
+     - 391.3
+     - 70.4
    * - ``clk``, FF
-     - 213.2 to 231.8
-     - 18.6
-     - 219.4
-     - 46.5
+     - 223.8 to 250.3
+     - 26.4
+     - 229.6
+     - 52.4
    * - ``pclk``, SS
-     - 90.4 to 98.1 (63 registers)
-     - 7.7
-     - 93.3
-     - 7.8
+     - 90.5 to 100.5 (63 registers)
+     - 9.9
+     - 93.8
+     - 9.9
    * - ``pclk``, FF
-     - 53.8 to 60.4
-     - 6.6
+     - 53.7 to 61.0
+     - 7.3
      - 56.5
-     - 6.6
+     - 7.3
 
 The Liberty models carry the insertion from the pin itself, without the driving cell, as their clock-tree arcs.
-For a rising ``clk`` these are 283.9 ps (min) to 357.9 ps (max) in ``ugs_ss.lib`` and 175.6 to 229.0 ps in ``ugs_ff.lib``, and for ``pclk`` 80.4 to 91.2 ps and 49.0 to 57.1 ps.
+For a rising ``clk`` these are 298.8 ps (min) to 382.4 ps (max) in ``ugs_ss.lib`` and 184.4 to 243.6 ps in ``ugs_ff.lib``, and for ``pclk`` 79.7 to 92.5 ps and 48.4 to 57.2 ps.
 
 Your clock tree must balance the stream partners' registers against the block's port registers, not against the ``clk`` pin.
 The block's clock pin must therefore be reached about one insertion delay earlier than the partners' registers, at each corner.
-The insertion changes by about 150 ps between SS and FF, so a partner whose own tree has a different depth sees that difference as skew.
+The insertion changes by about 160 ps between SS and FF, so a partner whose own tree has a different depth sees that difference as skew.
 The same applies to the APB master on ``pclk``, where the insertion is small against the 4 ns budgets.
 
 Port budgets
@@ -208,8 +208,8 @@ The minimum external delay is 0 for every port, so hold is met inside the block 
      - 4 ns
 
 The stream budgets also apply in ``shift``, and the APB budgets in both modes.
-The slacks left inside the block against these budgets are below (run route-3, the interfaces section of ``build/flow/views/timing_MODE_CORNER.rpt``).
-The tightest is ``m_axis_grp_tready``, which keeps 31.4 ps of setup slack at SS against its 445 ps budget.
+The slacks left inside the block against these budgets are below (run route-5, the interfaces section of ``build/flow/views/timing_MODE_CORNER.rpt``).
+The tightest is ``m_axis_grp_tready``, which keeps 39.4 ps of setup slack at SS against its 445 ps budget.
 
 .. list-table::
    :header-rows: 1
@@ -220,45 +220,45 @@ The tightest is ``m_axis_grp_tready``, which keeps 31.4 ps of setup slack at SS 
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``s_axis_ch_*`` inputs, ``func``
-     - +262.3
-     - +23.3
-     - +401.4
-     - +12.9
+     - +220.5
+     - +56.8
+     - +385.7
+     - +27.9
    * - ``s_axis_ch_tready``, ``func``
-     - +222.9
-     - +285.8
-     - +386.5
-     - +154.0
+     - +295.9
+     - +239.9
+     - +431.5
+     - +118.9
    * - ``m_axis_grp_tready``, ``func``
-     - +31.4
-     - +85.5
-     - +312.4
-     - +36.9
+     - +39.4
+     - +97.5
+     - +314.9
+     - +49.1
    * - ``m_axis_grp_*`` outputs, ``func``
-     - +382.1
-     - +106.0
-     - +500.2
-     - +54.2
+     - +403.9
+     - +109.8
+     - +517.7
+     - +54.5
    * - ``apb_*`` inputs, ``func``
-     - +5,791.3
-     - +29.2
-     - +5,875.2
-     - +10.1
+     - +5,766.9
+     - +46.9
+     - +5,861.4
+     - +18.1
    * - ``apb_*`` outputs, ``func``
-     - +5,721.3
-     - +97.8
-     - +5,851.2
-     - +46.8
+     - +5,783.9
+     - +90.3
+     - +5,873.4
+     - +42.2
    * - ``scan_*`` inputs, ``shift``
-     - +4,574.9
-     - -47.0
-     - +5,198.4
-     - -35.7
+     - +4,586.4
+     - +130.2
+     - +5,216.1
+     - +66.2
    * - ``scan_out``, ``shift``
-     - +5,742.0
-     - +102.9
-     - +5,835.1
-     - +48.2
+     - +5,753.5
+     - +100.4
+     - +5,845.3
+     - +47.5
 
 Constraints
 -----------
@@ -267,7 +267,7 @@ The source SDCs count each budget from the mean register arrival through a proce
 The hand-off SDCs ``ugs_func_ss.sdc``, ``ugs_func_ff.sdc``, ``ugs_shift_ss.sdc`` and ``ugs_shift_ff.sdc`` are generated from them by ``flow/scripts/views_sdc.tcl``, so that you can read them with nothing but the kit.
 Each port delay is moved to the clock edge by the arrival at the register nearest the mean: the late arrival is added to an input's ``-max`` and taken from an output's ``-max``, and the early arrival likewise for ``-min``.
 Because that arrival differs between the corners, there is one file for each corner.
-The header of each file lists its reference registers and arrivals, which are these in route-3:
+The header of each file lists its reference registers and arrivals, which are these in route-5:
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +276,13 @@ The header of each file lists its reference registers and arrivals, which are th
      - SS early, late (ps)
      - FF early, late (ps)
    * - ``clk``
-     - 348.36, 400.14
-     - 204.86, 234.02
+     - 365.45, 417.22
+     - 214.86, 244.26
    * - ``pclk``
-     - 86.51, 100.16
-     - 52.52, 60.46
+     - 86.86, 100.92
+     - 52.55, 60.44
 
-For example, the channel inputs' 500 ps budget becomes ``set_input_delay -clock clk -max 900.14`` at SS.
+For example, the channel inputs' 500 ps budget becomes ``set_input_delay -clock clk -max 917.22`` at SS.
 The clocks are propagated, and each timing exception keeps the comment that gives its reason.
 ``make check-final`` reads each file in a session without the sign-off tool and checks that every port and path group has the slack of the timing report within 0.05 ps.
 
@@ -310,7 +310,7 @@ Test
 ====
 
 Tie ``scan_en`` to 0 in functional operation.
-The flops are muxed-D scan flops on nine chains, inserted in the delivered netlist (run route-3, ``build/flow/checks/scan_shift/scan_shift.rpt`` from ``scripts/scan_shift.py``).
+The flops are muxed-D scan flops on nine chains, inserted in the delivered netlist (run route-5, ``build/flow/checks/scan_shift/scan_shift.rpt`` from ``scripts/scan_shift.py``).
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +342,8 @@ The reset synchronizers are not scanned.
 
 For a shift, hold ``rst_n`` and ``presetn`` high, set ``scan_en`` to 1 and run both clocks at 100 MHz.
 The ``shift`` SDC times this setup with a 4 ns budget on every scan port.
-In route-3 the shift mode misses hold at the first flop of seven chains, from ``scan_in[0:5]`` and ``scan_in[8]``, by up to 47.0 ps at SS and 35.7 ps at FF (``timing_shift_ss.rpt`` and ``timing_shift_ff.rpt``, listed in ``signoff/pending``).
-The flow now places delay cells behind each ``scan_in`` port for this, so check the shift reports of the run you integrate.
-While they show a miss, give every ``scan_in`` bit at least 50 ps of external delay after the mean ``clk`` arrival (``pclk`` for ``scan_in[8]``) at every corner.
+Each ``scan_in`` port reaches the first flop of its chain through three delay cells (``HB4xp67``) in series.
+With them every scan port meets hold at SS and FF with no external delay after the mean clock arrival (the ``scan_*`` rows of the port slacks above, from ``timing_shift_ss.rpt`` and ``timing_shift_ff.rpt``), so the tester needs no delay of its own on ``scan_in``.
 
 Power
 =====
@@ -356,7 +355,7 @@ The keep-out has no grid below M5.
 Use ``ugs_supplies.v`` for LVS at the top, since ``ugs.v`` leaves out the supply connections.
 
 The limit for static IR drop is 3% of the supply on each rail, for the block and the chip grid together (``ir_drop_pct`` in ``signoff/ugs.limits.toml``).
-The block takes the share below, measured from its M7 pins by sign-off's IR analysis of route-3 (``build/signoff/ugs/ir/VDD.log`` and ``VSS.log``), and your grid's drop to those pins must stay within the rest.
+The block takes the share below, measured from its M7 pins by sign-off's IR analysis of route-5 (``build/signoff/ugs/ir/VDD.log`` and ``VSS.log``), and your grid's drop to those pins must stay within the rest.
 These are estimates, because the power rests on the SRAMs' Liberty views and on 2.0 mW for each 256x128 SRAM and 1.2 mW for each 256x64 and 128x64 SRAM.
 
 .. list-table::
@@ -367,15 +366,15 @@ These are estimates, because the power rests on the SRAMs' Liberty views and on 
      - Share of the supply
      - Left for the chip grid
    * - ``VDD``
-     - 5.09 mV
-     - 0.73%
-     - 2.27% (15.9 mV at 0.7 V)
+     - 4.92 mV
+     - 0.70%
+     - 2.30% (16.1 mV at 0.7 V)
    * - ``VSS``
-     - 4.64 mV
-     - 0.66%
-     - 2.34% (16.4 mV)
+     - 4.66 mV
+     - 0.67%
+     - 2.33% (16.3 mV)
 
-The block draws 53.8 mW on the bench workload at 900 MHz (estimate, sign-off's power analysis of route-3, ``runs/signoff.csv``).
+The block draws 53.9 mW on the bench workload at 900 MHz and TT (estimate, sign-off's power analysis of route-5, ``runs/signoff.csv``).
 
 SRAM views
 ==========

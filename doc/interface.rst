@@ -5,6 +5,7 @@ UGS interface
 You load user sets into the block over the channel stream and receive each set's groups on the group stream, both on the core clock ``clk``.
 You configure the block, read its status and read its memories over APB on ``pclk``.
 Everything in this document is seen at the ports of ``ugs``, and the testbench checks it there.
+This document describes release 1.0 of ``ugs``.
 
 Ports
 =====

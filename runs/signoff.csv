@@ -3,17 +3,17 @@ ugs,bench_cycles,16914
 ugs,bench_lanes,8
 ugs,bench_set_cycles,16914
 ugs,bench_set_latency,18340
-ugs,cell_area_um2,9987.74
+ugs,cell_area_um2,10418.4
 ugs,core_area_um2,30893.7
 ugs,die_area_um2,32437.1
 ugs,excepted_endpoints,580
 ugs,exceptions,25
-ugs,hold_slack_ns,0.001493
+ugs,hold_slack_ns,0.010893
 ugs,max_delays_ns,11.111
 ugs,period_ns,1.111
-ugs,power_mw,53.7538
+ugs,power_mw,53.8749
 ugs,set_cycles_at_8_lanes,16914
-ugs,setup_slack_ns,0.040856
+ugs,setup_slack_ns,0.039368
 ugs,synth_cells,69022
 ugs,timed_endpoints,45345
-ugs,wire_length_um,539196
+ugs,wire_length_um,541705

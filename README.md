@@ -10,37 +10,59 @@ SRAM macros. The design is described in `doc/specification.rst` and its ports an
 
 <img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: not signed off.** route-4 (commit b8f2b88, `runs/route-4.rst`) ran from a fresh clone to GDS and
-a full sign-off run, which ended SIGNOFF FAIL with 25 checks passed. Every timing check passed in both modes at
-every corner, and the shift hold of route-3 is closed. One clock pin misses the clock slew limit at TT (104.29 ps
-against 60) after the ECO's full reroute, and the pending row for the closed shift miss still stood during the
-run (it is now removed). The RTL is frozen.
+**Status: release 1.0, signed off.** Release 1.0 is built from commit 91a5c2c by run route-5
+(`runs/route-5.rst`). From an empty `build/`, `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS, with every own check of `make check-final` passing and failing on its bad input in
+`make check-final-selftest`. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on the RTL and flow of the commit given there. Any slack that
-reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM views and are estimates.
+Figures come from route-5 (commit 91a5c2c) unless the table names another run, and the sign-off figures match
+`runs/signoff.csv`. Any slack that reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM
+views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +40.9 ps at SS, TNS 0 | route-4 (b8f2b88) |
-| Hold, func and shift | 8 ps uncertainty, every corner | sign-off: met in both modes at every corner, worst +1.5 ps | route-4 |
-| APB clock | 100 MHz, asynchronous | met; every crossing listed and passed | route-3 |
-| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +37.1 ps (SS) and +32.9 ps (FF) from the mean (limit 55.6), clk spread 71.3 ps at SS | route-4, `make check-final` |
-| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1 |
-| Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized (sign-off's count), 74,740 placed cells, cell area 9,987.7 um2 | route-4 |
-| Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196), die 165.0 x 196.6 um (32,437.1 um2) | route-3, route-4 |
-| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-3, `make check-final` |
-| Layers | signals on M1 to M7 | M2 to M7 | route-3, route-4 |
-| Routing | no DRC marker | no router marker, KLayout deck clean, 539,200 um of wire | route-4 |
-| Vt mix | SLVT at most 28% of cells | 0.25% | route-4, `scripts/check_vt.py` |
-| Register file | flops and muxes in one region | 1,578.0 um2 (limit 1,827.1); worst read port +223.6 ps at SS, +630.8 ps at FF | route-4, `make check-final` |
-| Power | reported | 53.8 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-4 |
-| IR drop | 3% per rail, static | 0.78% VDD, 0.67% VSS (estimate, same SRAM power) | route-2 |
-| LVS, antennas, grid, IR | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-4 |
-| Clock slew | 60 ps at TT | one clock pin at 104.29 ps (open) | route-4 |
-| Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | bench-1, route-2 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | bench-1 |
+| Core clock | 900 MHz (1,111 ps) at SS with OCV | sign-off: setup WNS +39.4 ps at SS, TNS 0 | route-5 (91a5c2c) |
+| Hold, func and shift | 8 ps uncertainty, every corner | sign-off: met in both modes at every corner, worst +10.9 ps (FF) | route-5 |
+| APB clock | 100 MHz, asynchronous | met in both modes; every crossing listed and passed | route-5 |
+| Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +29.9 ps (SS) and +20.7 ps (FF) from the mean (window 55.6), clk spread 70.4 ps at SS | route-5, `make check-final` |
+| Clock slew | 60 ps at TT on every register clock pin | worst 32.2 ps of 8,722 pins (route-4: 104.29 ps on one pin) | route-5 |
+| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 (`set_latency` 18,340) | bench-1, route-5 sign-off |
+| Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized (sign-off's count), 74,990 placed logic cells, cell area 10,418 um2 | route-5 |
+| Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196, 52.97%), die 165.0 x 196.6 um (32,437.1 um2) | route-5 |
+| Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-5, `make check-final` |
+| Layers | signals on M1 to M7 | M2 to M7 | route-5 |
+| Routing | no DRC marker | no router marker, KLayout deck clean, 541,705 um of wire | route-5 |
+| Vt mix | SLVT at most 28% of cells | 0.24% | route-5, `scripts/check_vt.py` |
+| Register file | flops and muxes in one region | 1,578.0 um2 (limit 1,827.1); worst read port +209.6 ps at SS, +616.3 ps at FF | route-5, `make check-final` |
+| Power | reported | 53.9 mW on the bench workload at 900 MHz (estimate: SRAM power from their Liberty only) | route-5 |
+| IR drop | 3% per rail, static | 0.70% VDD, 0.67% VSS (estimate, same SRAM power) | route-5 |
+| LVS, antennas, grid, IR | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-5 |
+| Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | route-5 sign-off (bench-1) |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | route-5 sign-off (bench-1) |
+
+## Release 1.0
+
+Release 1.0 takes its layout, views and figures from route-5, built from commit 91a5c2c. The commits after
+91a5c2c change no flow script, constraint or RTL, only the run records, the pending list and the documents.
+
+Closed in this release:
+
+- Sign-off: SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), in both modes at SS, TT and FF, inside the frozen outline (route-5).
+- Shift-mode timing is repaired in the flow, and shift hold is met in sign-off (shift-1, route-4, route-5).
+- Synthesis is reproducible: the netlist's sha256 (`e6602e3f...c98e344`) was the same in eight builds, in route-4
+  and in route-5 on a new machine, and the placement and the tree before its repair gave the same figures.
+- The one clock pin over the slew limit in route-4 was a register hung on a tree branch. The flow now moves such
+  registers to a leaf, or buffers them, after the tree (route-5).
+- The hand-off views are built by `make views` and read back by `make check-final` (route-5).
+
+Open in this release:
+
+- The ECO's incremental detailed route. The router cannot start again from its own routed database, so an ECO
+  that changes the layout reroutes every net on the kept guides (about 90 minutes). route-5 needed no ECO. This
+  stands in `signoff/pending` as a router fault (`tool:`).
+- `signoff run signoff/ugs.toml --release` had not been run on the release commit when this section was written.
 
 ## RTL freeze
 
@@ -52,25 +74,21 @@ review or a failing test, and is recorded in `runs/`.
 
 | Class | Before | After | Runs |
 |---|---|---|---|
-| Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route; shift hold met in sign-off at every corner | shift-1, shift-2, route-4 |
-| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | DRT-1231 gone once the router's split wire ends on pins are unwired; the route then stopped with DRT-0206 on route-3's and route-4's data (open), and the full reroute ran | eco-4, route-4 |
-| Reproducible synthesis | a different netlist on every build | one sha256 in eight builds and in route-4; placement byte-identical in two copies | synth-repro, route-4 |
-| Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (845 in route-4), setup +48.0 ps against +44.3 | tree-1, route-4 |
-| Sign-off | SIGNOFF FAIL: stale rows, shift hold (route-3) | SIGNOFF FAIL: stale shift row (removed), one clock pin slew at TT (route-4) | route-3, route-4 |
+| Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route; shift hold met in sign-off at every corner, worst +10.9 ps | shift-1, shift-2, route-4, route-5 |
+| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | router fault, shown with no ECO at all: detailed_route stops with DRT-1231 when started again on its own unchanged routed database (route-5); full reroute as the fallback, not needed in route-5 | eco-4, route-4, route-5 |
+| Reproducible synthesis | a different netlist on every build | one sha256 in eight builds, route-4 and route-5 (new machine); placement repeats (+85.65 ps) | synth-repro, route-4, route-5 |
+| Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (825 in route-5), setup +48.0 ps against +44.3; stray registers moved off branch nets | tree-1, route-4, route-5 |
+| Sign-off | SIGNOFF FAIL: shift hold (route-3), one clock pin slew at TT (route-4) | SIGNOFF PASS, `signoff/pending` holding only the router's `tool:` row (route-5) | route-3, route-4, route-5 |
 
 ## What is open
 
-- One clock pin, `u_loader.beat_metric[1]$_DFFE_PP_/CLK`, has 104.29 ps of slew at TT (limit 60) after the ECO's
-  full reroute (route-4). It is not diagnosed yet and stands in `signoff/pending`.
-- `make check-final` passed on route-4. Its self-test and the tree report had not finished when it was recorded,
-  and release 1.0 is not cut (`signoff run --release` not run).
-- The ECO's incremental detailed route: with the split wire ends unwired it ran past DRT-1231 on route-3's
-  data and then stopped with DRT-0206 (`checkConnectivity error`, no net named), again on route-4's, and about 1,500 markers appear in
-  its first iterations although the first route ended with none (eco-4). This is listed in `signoff/pending` as a
-  router fault (`tool:`), and the full reroute on the kept guides stays as the fallback.
-- The ECO repairs func alone. Shift is reported on the extracted layout ahead of it.
-- `make signoff` was not run twice in one piece, so the repeat of the routed and signed-off figures is not shown.
-  Synthesis and placement repeat byte for byte (synth-repro, route-4).
+- The ECO's incremental detailed route (see Release 1.0). The ECO repairs func alone; shift is reported on the
+  extracted layout ahead of it.
+- `make signoff` was run once for route-5, so the repeat of the routed and signed-off figures from one clean
+  build to the next is not shown. Synthesis, placement and the tree before its repair repeat (route-5 against
+  route-4).
+- Global route repairs hold to 20 ps, which took 4,303 buffers, most of them on scan paths, and 2.5% of cell
+  area. A smaller margin that still clears the extracted layout was not searched for.
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
 - The hand-off views are read back by a small test top level only (`make check-final`), not by a chip top.
 - At LANES 6 and 7 every functional test passes, but the cycle targets are missed as the cycle budget predicts
@@ -107,9 +125,11 @@ sign-off run on the placed database (`make early`). It ends with a line of passe
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
-On 8 threads, synthesis took 2 minutes, placement 21, the tree and global route with their shift sessions 3
-and 5, and detailed routing 86 minutes with a peak of 27.2 GB (route-4). In route-3 the ECO's failed incremental
-route took about 40 minutes and its full route 73, GDS and views a few minutes, and the sign-off run 16 minutes.
+On 8 threads, synthesis took 2 minutes, placement 17, the tree with its shift session 4, global route with its
+shift session 23 (most of it in hold repair to 20 ps), and detailed routing 79 minutes with a peak of 27.1 GB
+(route-5). The ECO took 4 minutes when it had nothing to repair. GDS and views took 12 minutes, the own checks
+with their self-tests and the tree report about 25, and the sign-off run 20. An ECO that changes the layout adds
+a full reroute of about 90 minutes (route-4).
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
