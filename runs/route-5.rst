@@ -226,6 +226,11 @@ only on the stale pending row of the clock slew, since removed, and on the recor
 The cell area grew by 430.7 um2 (4.3%). The hold repair at global route alone added 2.5% of cell area by its own
 report, against 70 buffers in route-4. Setup slack at sign-off fell by 1.5 ps.
 
+On the release commit 78182db, ``signoff run signoff/ugs.toml --release`` on the same layout ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ugs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done: ``make signoff`` ran once for this layout, so the repeat of the routed and signed-off figures from one
 clean build to the next is not shown. The smaller hold margin that would still clear the extracted layout was not
 searched for.

@@ -44,12 +44,17 @@ views and are estimates.
 
 ## Release 1.0
 
-Release 1.0 takes its layout, views and figures from route-5, built from commit 91a5c2c. The commits after
-91a5c2c change no flow script, constraint or RTL, only the run records, the pending list and the documents.
+Release 1.0 is commit 78182db. It takes its layout, views and figures from route-5, built from commit 91a5c2c,
+and the commits after 91a5c2c change no flow script, constraint or RTL, only the run records, the pending list
+and the documents. `signoff run signoff/ugs.toml --release` on 78182db, on route-5's layout, gave SIGNOFF PASS
+with 29 checks passed, the record of `runs/signoff.csv` among them (frozen, antenna, rebuilt, levels and faults
+had nothing to judge).
 
 Closed in this release:
 
-- Sign-off: SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), in both modes at SS, TT and FF, inside the frozen outline (route-5).
+- Sign-off: SIGNOFF PASS in `make signoff`, in both modes at SS, TT and FF, inside the frozen outline (route-5).
+  28 checks passed, the record check wrote `runs/signoff.csv`, and frozen, antenna, rebuilt, levels and faults
+  had nothing to judge.
 - Shift-mode timing is repaired in the flow, and shift hold is met in sign-off (shift-1, route-4, route-5).
 - Synthesis is reproducible: the netlist's sha256 (`e6602e3f...c98e344`) was the same in eight builds, in route-4
   and in route-5 on a new machine, and the placement and the tree before its repair gave the same figures.
@@ -62,7 +67,6 @@ Open in this release:
 - The ECO's incremental detailed route. The router cannot start again from its own routed database, so an ECO
   that changes the layout reroutes every net on the kept guides (about 90 minutes). route-5 needed no ECO. This
   stands in `signoff/pending` as a router fault (`tool:`).
-- `signoff run signoff/ugs.toml --release` had not been run on the release commit when this section was written.
 
 ## RTL freeze
 
