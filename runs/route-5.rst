@@ -21,7 +21,7 @@ the branch drives, 89.7 um from the branch buffer::
     134.7 u_loader.beat_metric[1]$_DFFE_PP_/CLK at (4.6, 100.2) net clknet_5_16__leaf_clk_regs fanout 12
           driver clkbuf_5_16__f_clk_regs (BUFx12_ASAP7_75t_L) 89.7 um away
 
-Its 15 neighbours in ``beat_metric`` hang on two leaves 5 to 10 um away. The long single wire was not a fault
+Its 15 neighbours in ``beat_metric``, placed within 17 um of it, hang on two leaves beside them. The long single wire was not a fault
 of the detailed route or the ECO. It stayed under the flow's view because the flow sets no clock slew limit and
 ``repair_design`` leaves clock nets alone.
 
@@ -32,6 +32,12 @@ beside it. In this run it moved ``beat_metric[1]`` to a leaf 8.2 um away and buf
 62 to 75 um from their gated leaf. The tree and global route stages now write the 20 worst register clock slews
 at SS with the distance to the driver (``4_cts_clock_slew.txt``, ``5_1_grt_clock_slew.txt``).
 
+``scripts/clock_slew_corner.tcl`` read the clock pins of the tree database with the TT views, on placement
+parasitics, before and after the change. You run it with the flow's settings in the environment, as
+``CORNER=tt INPUT_ODB=build/flow/results/4_cts.odb openroad -exit scripts/clock_slew_corner.tcl``. The worst register clock slew at TT fell from 134.7 ps to 28.1 ps. The clock pins of the lane clock
+gates, which sign-off does not count among the 8,722 register pins, reach 41.4 ps. Sign-off's worst register
+clock slew at TT on the routed layout is 32.2 ps.
+
 Hold margin at global route
 ---------------------------
 
@@ -39,14 +45,9 @@ In route-4 one func path lost 12 ps of hold at FF from global route (+10.1 ps) t
 (-1.9 ps). Its repair was one buffer, but the ECO's incremental route cannot run (``signoff/pending``), so the
 repair cost a full reroute of 90 minutes. Global route now repairs hold to 20 ps, against 10 ps at the tree.
 That took 4,303 buffers (route-4: 70 at 10 ps), 2.5% more cell area, and 22 minutes, since the repair routes
-each buffer's nets again. Of the 5,178 hold buffers in the design after it, 4,368 drive a scan input (SI) pin directly, against 547 of
-875 after the tree, so the margin went mostly into scan paths between neighbouring flops.
-Setup at global route was the same as route-4's (+16.0 ps against +16.5), and overflow stayed at 0.
-
-A session with TT views read the clock pins of the tree database before and after the change, on placement
-parasitics. The worst register clock slew at TT fell from 134.7 ps to 28.1 ps. The clock pins of the lane clock
-gates, which sign-off does not count among the 8,722 register pins, reach 41.4 ps. Sign-off's worst register
-clock slew at TT on the routed layout is 32.2 ps.
+each buffer's nets again. Of the 5,178 hold buffers in the design after it, 4,368 drive a scan input (SI) pin
+directly, against 547 of 875 after the tree, so the margin went mostly into scan paths between neighbouring
+flops. Setup at global route was the same as route-4's (+16.0 ps against +16.5), and overflow stayed at 0.
 
 Stages
 ------
