@@ -232,6 +232,10 @@ On the release commit 78182db, ``signoff run signoff/ugs.toml --release`` on the
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS ugs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not done: ``make signoff`` ran once for this layout, so the repeat of the routed and signed-off figures from one
-clean build to the next is not shown. The smaller hold margin that would still clear the extracted layout was not
+A second clean clone (commit 4346fbf, its own empty ``build/``) ran ``make grt`` on 8 threads alongside. Its
+synthesized netlist, ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` were byte-identical to route-5's, and so
+were the slack, clock slew and congestion reports of the tree and global route.
+
+Not done: detailed routing and sign-off ran once for this layout, so their repeat from one clean build to the
+next is not shown. The smaller hold margin that would still clear the extracted layout was not
 searched for.

@@ -88,9 +88,8 @@ review or a failing test, and is recorded in `runs/`.
 
 - The ECO's incremental detailed route (see Release 1.0). The ECO repairs func alone; shift is reported on the
   extracted layout ahead of it.
-- `make signoff` was run once for route-5, so the repeat of the routed and signed-off figures from one clean
-  build to the next is not shown. Synthesis, placement and the tree before its repair repeat (route-5 against
-  route-4).
+- Detailed routing and sign-off ran once for route-5, so their repeat from one clean build to the next is not
+  shown. A second clean clone gave byte-identical databases through global route (route-5).
 - Global route repairs hold to 20 ps, which took 4,303 buffers, most of them on scan paths, and 2.5% of cell
   area. A smaller margin that still clears the extracted layout was not searched for.
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
