@@ -23,6 +23,8 @@ import time
 import odb
 from openroad import Design, Tech
 
+from eco_nets import released_nets
+
 start = time.time()
 
 
@@ -47,9 +49,7 @@ progress(f"{len(touched)} touched nets listed" if touched is not None else "no l
 
 # Held nets released by an earlier attempt: nets that its last markers named and that were held, since a held wire
 # cannot move out of a touched net's way. Their wiring is taken off and they are routed with the touched nets.
-release_file = os.environ.get("ECO_RELEASE", "")
-released = ([line.strip() for line in open(release_file) if line.strip() and not line.startswith("#")]
-            if release_file and os.path.exists(release_file) else [])
+released = released_nets(block)
 for name in released:
     net = block.findNet(name)
     if net is None or net.isSpecial() or net.getWire() is None:

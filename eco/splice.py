@@ -17,6 +17,8 @@ import odb
 import openroad
 from openroad import Design, Tech
 
+from eco_nets import released_nets
+
 start = time.time()
 D = odb.dbWireDecoder
 
@@ -169,9 +171,7 @@ names = open(os.environ["ECO_SCRATCH_NETS"]).read().split()
 progress(f"{len(names)} routed nets listed")
 
 # Held nets that the scratch route released lose their wiring here too, and are spliced like the touched nets
-release_file = os.environ.get("ECO_RELEASE", "")
-released = ([line.strip() for line in open(release_file) if line.strip() and not line.startswith("#")]
-            if release_file and os.path.exists(release_file) else [])
+released = released_nets(block)
 for name in released:
     net = block.findNet(name)
     if name not in names or net is None or net.getWire() is None:
