@@ -59,6 +59,11 @@ $(ECO_RESULTS)/plan.json: $(ECO_STAMPS)/eco_plan
 	  --liberty $(ECO_LIBERTY) --plan $@ --report $(ECO_REPORTS)/eco_plan.txt | tee $(ECO_LOGS)/eco_0_plan.log
 eco-plan: $(ECO_RESULTS)/plan.json
 
+# The plan's new cells, one a line, for the ECO pictures (make runs-eco-picture ECO_CELLS=...)
+$(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/plan.json
+	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+	  print("\n".join(op["inst"] for op in plan["operations"] if op["op"] == "create_inst"))' $< > $@
+
 # Patch, place the new cells with every other cell locked, and route the touched nets globally
 $(ECO_STAMPS)/eco_patch: $(ECO_RESULTS)/plan.json FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/plan.json $(ECO_START_ODB) eco/patch.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/fence.tcl \
@@ -112,7 +117,9 @@ ECO_ROUTE_SCRATCH = mkdir -p $(1) && rm -f $(1)/scratch.odb $(1)/routed_nets.txt
 # Clean-up in place after the scratch route: the router does not judge corner spacing against the held (special)
 # wiring, so the spliced layout is routed once more in place, where every net is regular wiring, with pclk
 # unwired first (the in-place route's DRT-0206 net). Arguments: the work folder, the spliced database (also the
-# output).
+# output). Off by default (ECO_CLEANUP=1 turns it on): run once on this ECO with pclk alone, it left the clk port
+# open (runs/eco-1.1.rst).
+ECO_CLEANUP ?= 0
 ECO_CLEANUP_NETS ?= pclk
 ECO_ROUTE_CLEANUP = mkdir -p $(1) && rm -f $(1)/5_3_eco.odb $(1)/5_3_eco_unwire.txt && \
   ECO_UNWIRE_INPUT=$(2) ECO_UNWIRE_NETS="$(ECO_CLEANUP_NETS)" ECO_UNWIRE_OUTPUT=$(1)/5_3_eco_repaired.odb \
@@ -129,10 +136,10 @@ ECO_ROUTE_FILES := $(ECO_RELEASE_NETS) eco/unwire.tcl eco/eco_nets.py $(SCRIPTS)
   eco/scratch_route.py eco/splice.py
 $(ECO_STAMPS)/eco_route: $(ECO_RESULTS)/eco_1_patch.odb FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/eco_1_patch.odb $(ECO_ROUTE_FILES) -- $(ECO_SETTINGS) $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER) \
-	  $(ECO_CLEANUP_NETS)
+	  $(ECO_CLEANUP) $(ECO_CLEANUP_NETS)
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_STAMPS)/eco_route
 	$(call ECO_ROUTE,$(ECO_DIR)/route_patch,$(ECO_RESULTS)/eco_1_patch.odb,$@,$(ECO_RESULTS)/eco_touched_nets.txt,$(ECO_RELEASE_NETS))
-	$(if $(filter scratch,$(ECO_ROUTE_METHOD)),$(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_cleanup,$@))
+	$(if $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP))),$(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_cleanup,$@))
 eco-route: $(ECO_RESULTS)/eco_2_route.odb
 
 # The scratch route's own checks, each run once on a bad input that it must fail: a touched list that names a

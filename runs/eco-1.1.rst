@@ -3,8 +3,12 @@ eco-1.1: GROUP_LIMIT as a functional ECO on release 1.0's routed layout
 
 eco-1.1 is the first run of release 1.1. It takes release 1.0's final database, patches the GROUP_LIMIT change
 into it with every other cell held in place, and routes the patch incrementally. It ran on 8 threads with
-``make eco-start``, ``eco-plan``, ``eco-patch`` and ``eco-route`` from commit c09235d. It reached the
-detailed route, which stopped with DRT-0206, so release 1.1 has no routed layout yet and is not signed off.
+``make eco-start``, ``eco-plan``, ``eco-patch`` and ``eco-route`` from commit c09235d, and then from e1fd7f8 and
+719f622 (the scratch route; round 2 ran with 719f622's scripts before its release list was read through
+``eco/eco_nets.py``, which resolves the same names). The first
+session's detailed route stopped with DRT-0206; the second routed the patch in a scratch session with every
+other wire held (attempt 3), and its layouts pass every check of the sign-off command that was run on them but
+routing, where corner-spacing violations between routed and held wires remain. Release 1.1 is not signed off.
 
 Reason for the RTL change
 -------------------------
@@ -89,12 +93,17 @@ kept nets and placement estimates for the new ones) found nothing to repair::
 
 These are the flow's own figures, not sign-off's, and shift was not timed on the patch.
 
-Detailed route, attempt 1
--------------------------
+Detailed route
+--------------
+
+Three methods were tried, in this order. Each figure below comes from the router's own log lines.
+
+Attempt 1: in place, on the kept wiring (``ECO_ROUTE_METHOD=incremental``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``eco_route.tcl`` first took the wires off the 7 nets whose kept wiring ends on a gcell line over a pin (the
-DRT-1231 cause found in route-5), then ran ``detailed_route`` on the kept wiring. The 0th iteration, where
-every earlier ECO route had stopped with DRT-1231, ran through::
+DRT-1231 cause found in route-5), then ran ``detailed_route`` on the patched database with every other wire in
+place. The 0th iteration, where every earlier ECO route had stopped with DRT-1231, ran through::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 100% with 3770 violations.
@@ -107,19 +116,161 @@ every earlier ECO route had stopped with DRT-1231, ran through::
     [INFO DRT-0180] Post processing.
     [ERROR DRT-0206] checkConnectivity error.
 
-The error names no net and came 50 minutes into the route. The same message stopped the ECO route on route-3's
-and route-4's data after their split wire ends were unwired (eco-4, route-4). It is the router's check of its own
-result, so it stands in ``signoff/pending`` as a ``tool:`` row. The make loop then started the full reroute on
-the kept guides, which was stopped: the change request allows that fallback only after three different
-attempts, and the second and third have not run. ``make eco-route`` now stops after a failed incremental route
-unless ``ECO_ROUTE_FALLBACK=1`` is given.
+The router reworks the whole die in place (track assignment of all 799,540 guides, 27.9 GB at its peak), and
+the error came 50 minutes in and named no net in the log.
 
-The next attempts, in order:
+Attempt 2: name the nets of the connectivity error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. Write the connectivity check's nets out (``detailed_route -verbose 2`` or the router's debug output on the
-   failing post-processing step), destroy their wires as well and route again, as for DRT-1231.
-#. Route the 1,708 touched nets in a scratch session read from the patched DEF, with every other net made
-   special, and splice their wiring into the patched database.
+The router prints the nets of DRT-0206 on its standard output, which the make loop had sent to ``/dev/null``
+(it now keeps it in ``route_N.out``). Run again with the same inputs and threads, the route repeated attempt 1
+exactly (4219, 1889, 1751 and 50 violations) and named one net::
+
+    Error: pclk 1 pin not visited #guides = 14
+    Error: checkConnectivity break, net pclk
+    Objs not visited:
+    frPathSeg: begin (90930 464 ) end ( 90960 464 ) layerNum 12
+    ...
+
+Every wire object of ``pclk`` from its port at the die's south edge to its first buffer is listed as not
+visited: the router lost the port's connection to a wire that it had kept. ``pclk`` is not a net of the patch.
+The rerun with ``pclk`` unwired as well, the remedy that the DRT-1231 stops took, has not run: attempt 3
+routed the ECO first, and each in-place run costs 50 minutes and 28 GB.
+
+Attempt 3: the touched nets alone, every other wire held (``ECO_ROUTE_METHOD=scratch``, the default)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/scratch_def.tcl`` writes the patched database as DEF with its route guides. ``eco/scratch_route.py``
+reads the DEF in a session of its own and turns each of the 72,978 nets that still have wiring into special
+wiring of the same net (1,590,805 shapes: segments and vias from the wire's path iterator, and the router's
+patches, which that iterator leaves out, from the wire's opcodes). The router can then neither rip up nor move
+them. The 1,706 nets without wiring (the touched nets of two pins or more) are routed on that fixed
+background. ``eco/splice.py`` then decodes each routed wire and encodes it again on the same net of the patched
+database, by name, and checks that each spliced wire decodes to the same sequence as its source. Every held net
+keeps the wiring of release 1.0 bit for bit, since its wire in the patched database is never touched.
+
+The first trial (3a) routed globally inside the scratch session. That global route does not see the held
+special wiring, so its guides ran through full gcells, and the detailed route did not converge: 4,266, 2,894,
+3,036 and 2,615 violations after iterations 0 to 3 (shorts on every layer up to M7). It was stopped. The guides
+of the patch's own incremental global route, which routed the touched nets around the global routes of every
+other net, are read instead (``read_guides``). With them (3b) the router went from 1,796 violations after the
+0th iteration to 26 after the 10th, and then stalled: 25 of the 26 markers were M2 shorts against a held wire,
+which no further iteration can move.
+
+So the scratch route releases such nets. When markers remain after ``ECO_SCRATCH_END_ITER`` (20) iterations, the
+held nets that they name are listed, and the next pass takes their wiring off and routes them with the touched
+nets. In the first ``make eco-route`` (commit e1fd7f8's method, no list of released nets yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Violations after each iteration
+     - Time
+   * - 1
+     - 1,706
+     - 1,796, 543, 592, 136, 81, 54, 50, 49, 49, 26, 26, 24, 24, 24, 24, 24, 34, 32, 24, 24; 24 M2 shorts left,
+       16 held nets in them released
+     - 37 min (8 threads, sharing the machine)
+   * - 2
+     - 1,722 (the 1,706 and the 16 released)
+     - down to 0
+     - 13 min
+
+The splice wrote 1,722 wires, each decoding to its source, in 7 seconds.
+
+The router's own verdict was not enough. ``signoff run --only routing`` on that layout failed with 155
+violations, and on the layout of trial 3c (17 nets released from 3b's markers, no marker left at the 12th
+iteration) with 161. On 3c: 141 corner-spacing violations on M2 to M4, 16 M2 shorts and 4 end-of-line
+violations, every one between a routed net and a held net or a new cell. The router judges neither a routed
+wire's corner spacing to a fixed special wire nor a fixed wire against a new cell's pins. Half of the 161 lie
+on a new cell: the patch placed new cells under held M2 wires, as at (109.0, 35.0) um, where ``u_seq._171_``
+runs on M2 over the new ``u_regs.group_limit[1]`` and covers its D pin. The rest lie along the routed wires, up
+to 48 um from any new cell.
+
+``eco/release_from_routing.py`` turns such a report into the held nets to release, and
+``eco/release-1.1.nets`` (generated by it, committed) is the list that ``make eco-route`` releases from the
+start. Each round below ran ``make eco-route`` with the list then committed and judged the spliced layout with
+``signoff run signoff/ugs.toml --only routing`` (``-D eco_build`` pointing at it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Held nets released
+     - Nets routed
+     - Router's last markers
+     - Sign-off routing violations
+   * - trial 3c
+     - 17 (3b's markers)
+     - 1,723
+     - 0
+     - 161: 141 corner spacing (M2 to M4), 16 M2 shorts, 4 end-of-line
+   * - ``make eco-route``, pass 2 above
+     - 16 (its pass 1's markers)
+     - 1,722
+     - 0
+     - 155
+   * - round 1
+     - 148 (the held nets of 3c's 161 and the 16)
+     - 1,854
+     - 0, at the 7th iteration
+     - 86, all corner spacing (25 M2, 60 M3, 1 M4)
+   * - round 2 (``eco/release-1.1.nets`` as committed)
+     - 253 (round 1's and the 155's too)
+     - 1,959
+     - 0, at the 7th iteration
+     - 70, all corner spacing (19 M2, 49 M3, 1 M4, 1 M5)
+   * - round 3 (a trial; its list, round 2's and the 70's held nets, is not committed)
+     - 320
+     - 2,026
+     - 0, at the 7th iteration
+     - 61, all corner spacing (14 M2, 45 M3, 2 M5)
+
+Releasing removed the shorts and the end-of-line violations at once, since those lay on the new cells, but the
+corner-spacing violations fall slowly: each released net is routed again, often far from the patch (round 2's
+lie as far west as x = 57 um, in the operand register file), and its new wires meet other held wires. Every
+one of round 2's 70 is again between a routed net and a held one. The scratch method therefore does not reach
+a clean layout by release alone at this rate; a router that judged corner spacing against fixed wiring, or a
+clean-up pass that does, is needed. Round 2's layout is what ``make eco-route`` builds from this commit; round 3 (161, 86, 70, 61) confirms the slow fall.
+
+Clean-up in place, with ``pclk`` unwired (attempt 2's remedy)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On round 1's spliced layout, where every net is regular wiring again, ``pclk``'s wire was taken off and
+``eco_route.tcl`` ran ``detailed_route`` in place (6 threads), so that the router judges every rule between all
+nets and rips up whatever stands in a violation. It is the slow path: the router works over the whole die again
+and rips up what it needs to, at 26 GB and 5 to 18 minutes an iteration on a shared machine. With ``pclk``
+unwired it passed the 3rd iteration's post-processing, where attempts 1 and 2 stopped with DRT-0206:
+violations after iterations 0 to 7 were 1,755, 1,747, 1,735, 161, 76, 10, 10 and 0, and the route ended after 1 h
+56 min (peak 27.5 GB, 559,238 um of wire). ``signoff run --only routing,frozen`` on that database
+(``-D eco_build`` pointing at it) then found 0 rule violations and 0 shorts, and passed frozen (798 cells added,
+1,176 removed, none moved or resized, 4,232 nets with changed wiring), but one open::
+
+    fail opens: 1 of 74702 signal nets open: clk (port clk on M5 at 93.991 0.250 um does not reach clkbuf_0_clk/A)
+
+It is the fault that DRT-0206 named on ``pclk``: in place, the router loses a clock port's connection to the wire
+that it kept, and this time its own check did not stop on it. The next step is the same clean-up with ``clk``
+unwired as well (``make eco-route ECO_CLEANUP=1 ECO_CLEANUP_NETS="pclk clk"``, on round 1's release list, which
+this clean-up started from), then the full sign-off. It has not run. ``ECO_CLEANUP`` stays off by default.
+
+Timing after the route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The repair sessions (``flow/scripts/eco.tcl``, each mode on the extracted layout) found nothing to repair in
+either mode, on trial 3c's layout and on round 2's (``make eco-repair``), so the repair's route kept the layout
+as it was (0 nets to route). The flow's own figures on round 2's layout: setup +58.6 ps at SS, hold +10.1 ps at
+FF, in func and in shift.
+
+``signoff run signoff/ugs.toml -D eco_build=build/eco_prev --only logic,layout,timing`` on trial 3c's layout,
+filled and streamed by the release's own stages, passed placement, structure, grid, frozen, crossings,
+parasitics, electrical, slack, corners, macros, power, clocks, constrained, exceptions, sdc, ir and rtl, and
+failed routing (the 161 above); size and equiv could not run in that folder, which lacked the synthesized
+netlist. Its figures: setup +33.1 ps at SS (``m_axis_grp_tready`` to ``u_out.set_count[15]``), hold +10.5 ps at
+FF in both modes, power 53.9 mW and IR drop 0.70% (estimates), 559,068 um of wire, and from the frozen check
+798 cells added, 1,176 removed, none moved or resized, and 2,899 nets rerouted. That layout is not the one that
+``make eco-route`` builds now, and sign-off figures of round 2's layout were not taken.
 
 Function of release 1.1
 -----------------------
@@ -141,19 +292,28 @@ Before and after
      - Release 1.1 (eco-1.1)
    * - Setup at SS
      - +39.4 ps
-     - not signed off; +59.4 ps in the flow's estimate before routing
+     - not signed off; +33.1 ps in ``signoff --only timing`` on trial 3c's layout; +33.16 ps in round 2's
+       hand-off timing report (``runs/timing-eco-1.1.rst``)
    * - Hold at FF, func and shift
      - +10.9 ps
-     - not signed off; func +10.9 ps in the flow's estimate before routing, shift not timed
-   * - Cells (synthesized)
-     - 69,022
-     - 68,627 (new synthesis); the layout keeps release 1.0's cells but for 1,176 removed and 798 added
-   * - Cells rerouted
+     - not signed off; +10.5 ps in both modes on trial 3c (sign-off's timing check); +10.07 ps in both modes
+       in round 2's hand-off timing report
+   * - Cells
+     - 69,022 synthesized, 74,990 placed logic cells, cell area 10,418 um2
+     - 68,627 synthesized; 74,612 placed (1,176 removed, 798 added, none moved), cell area 10,398 um2 (trial 3c)
+   * - Nets rerouted
      - none
-     - 1,708 nets touched, 908 of them unwired (of about 79,000 signal nets)
-   * - Wire length, DRC, power, IR drop
-     - 541,705 um, clean, 53.9 mW, 0.70% (estimates for power and IR)
-     - not measured: no routed layout
+     - 1,959 routed by the ECO (1,706 touched and 253 released held nets) of 74,702, 2.6%; sign-off's frozen
+       check counted 2,899 nets with changed wiring on trial 3c
+   * - Wire length
+     - 541,705 um
+     - 559,120 um (round 2, sign-off's routing check)
+   * - DRC
+     - clean
+     - 70 corner-spacing violations in sign-off's routing check (round 2); the KLayout deck not run
+   * - Power, IR drop
+     - 53.9 mW, 0.70% (estimates)
+     - 53.9 mW, 0.70% (trial 3c, estimates)
 
 Pictures
 --------
@@ -167,6 +327,18 @@ beside the register block and the crossing, with the nets of the new GROUP_LIMIT
 Not run
 -------
 
-Incremental routing attempts 2 and 3, the repair of both modes on the extracted layout, fill, GDS, views, the
-own checks and the sign-off run. The frozen exceptions in ``signoff/ugs.toml`` were generated from this plan and
-passed on the patched database; the repairs can still add to them.
+The in-place route of round 2's layout; a release round after round 2; the KLayout DRC and LVS decks, gatesim
+and the full ``signoff run`` on any ECO layout; ``signoff run --release``. The own checks of ``make eco-check``
+ran on round 2's layout and passed (below). Release 1.1 is not signed off.
+
+Own checks on round 2's layout
+------------------------------
+
+``make eco-check`` ran the release's own stages and checks on round 2's layout with ``BUILD_DIR=build/eco``:
+fill, final database, GDS, the hand-off views, ``eco-route-selftest`` (the scratch route and the splice each
+failed on its bad input, as it must), ``check-final`` (floorplan and scan: 9 chains, 8,718 flops, the 8 new
+registers among them; Vt mix 0.24% SLVT; clock arrivals at the port registers; register file; scan shift through
+every chain; four-state simulation; the views read back by a top level), ``check-final-selftest`` (every check
+failed on its bad input) and the tree report. All passed. ``runs/timing-eco-1.1.rst`` is the views' timing
+excerpt (``make BUILD_DIR=build/eco runs-timing RUN=eco-1.1``): func setup +33.16 ps at SS
+(``u_out.set_count[15]``), hold +10.07 ps at FF in func and shift, every group met.
