@@ -115,17 +115,18 @@ ECO_ROUTE_SCRATCH = mkdir -p $(1) && rm -f $(1)/scratch.odb $(1)/routed_nets.txt
     ECO_RELEASE=$(1)/release.txt ECO_SPLICE_OUTPUT=$(3) \
     $(OPENROAD_PYTHON) eco/splice.py > $(1)/splice.log 2>&1 || { tail -5 $(1)/splice.log; exit 1; }
 # Clean-up in place after the scratch route: the router does not judge corner spacing against the held (special)
-# wiring, so the spliced layout is routed once more in place, where every net is regular wiring, with pclk
-# unwired first (the in-place route's DRT-0206 net). Arguments: the work folder, the spliced database (also the
-# output). Off by default (ECO_CLEANUP=1 turns it on): run once on this ECO with pclk alone, it left the clk port
-# open (runs/eco-1.1.rst).
-ECO_CLEANUP ?= 0
-ECO_CLEANUP_NETS ?= pclk
+# wiring, so the spliced layout is routed once more in place, where every net is regular wiring, with the two
+# clock port nets unwired first. The in-place router loses a port's connection when it rips up a wire that reaches
+# a port pin off the routing grid: pclk in the in-place route (DRT-0206), clk in a clean-up that unwired pclk alone
+# (runs/eco-1.1.rst). Unwired, both are routed from the port again. ECO_CLEANUP=0 leaves the spliced layout as it is.
+# On a failure the spliced layout is removed, so that the stage is not taken as done.
+ECO_CLEANUP ?= 1
+ECO_CLEANUP_NETS ?= pclk clk
 ECO_ROUTE_CLEANUP = mkdir -p $(1) && rm -f $(1)/5_3_eco.odb $(1)/5_3_eco_unwire.txt && \
   ECO_UNWIRE_INPUT=$(2) ECO_UNWIRE_NETS="$(ECO_CLEANUP_NETS)" ECO_UNWIRE_OUTPUT=$(1)/5_3_eco_repaired.odb \
     $(OPENROAD) -log $(1)/unwire.log eco/unwire.tcl > /dev/null && \
   RESULTS_DIR=$(1) REPORTS_DIR=$(1) $(OPENROAD) -log $(1)/route.log $(SCRIPTS)/eco_route.tcl > $(1)/route.out 2>&1 \
-    || { grep -A3 "ERROR\|checkConnectivity" $(1)/route.out | head; exit 1; }; \
+    || { grep -A3 "ERROR\|checkConnectivity" $(1)/route.out | head; rm -f $(2); exit 1; }; \
   cp $(1)/5_3_eco.odb $(2)
 ECO_ROUTE = $(if $(filter scratch,$(ECO_ROUTE_METHOD)),$(ECO_ROUTE_SCRATCH),$(if \
   $(filter incremental,$(ECO_ROUTE_METHOD)),$(ECO_ROUTE_INCREMENTAL),$(error ECO_ROUTE_METHOD is scratch or incremental)))
@@ -164,11 +165,12 @@ eco-route-selftest: $(ECO_RESULTS)/eco_2_route.odb
 
 # Repair both modes on the extracted layout, then route the repairs
 # Each mode is a session of its own on the same extraction, func first and then shift on its result. The
-# route keeps the layout as it is when neither repair changed anything.
+# route keeps the layout as it is when neither repair changed anything; when it routed a repair's nets, the
+# clean-up in place follows, as after the patch's route.
 $(ECO_STAMPS)/eco_repair: $(ECO_RESULTS)/eco_2_route.odb FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/eco_2_route.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/views_spef.tcl \
 	  $(SCRIPTS)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_ROUTE_FILES) -- $(ECO_SETTINGS) $(FF_LIB_FILES) \
-	  $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER)
+	  $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER) $(ECO_CLEANUP) $(ECO_CLEANUP_NETS)
 $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/eco_repair
 	VIEWS_DIR=$(ECO_DIR)/extract INPUT_ODB=$(ECO_RESULTS)/eco_2_route.odb \
 	  $(OPENROAD) -log $(ECO_LOGS)/eco_3_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
@@ -179,6 +181,8 @@ $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/eco_repair
 	  ECO_SPEF=$(ECO_DIR)/extract/$(DESIGN_NAME).spef \
 	  $(OPENROAD) -log $(ECO_LOGS)/eco_3_repair_shift.log $(SCRIPTS)/eco.tcl > /dev/null
 	$(call ECO_ROUTE,$(ECO_DIR)/route_repair,$(ECO_RESULTS)/eco_3_shift.odb,$@,)
+	$(if $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP))),if [ -s $(ECO_DIR)/route_repair/routed_nets.txt ]; \
+	  then $(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_repair_cleanup,$@); fi)
 eco-repair: $(ECO_RESULTS)/eco_3_repair.odb
 
 # Fill, final database, GDS and the hand-off views, by the release's own stages
