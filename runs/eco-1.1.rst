@@ -251,17 +251,46 @@ violations after iterations 0 to 7 were 1,755, 1,747, 1,735, 161, 76, 10, 10 and
     fail opens: 1 of 74702 signal nets open: clk (port clk on M5 at 93.991 0.250 um does not reach clkbuf_0_clk/A)
 
 It is the fault that DRT-0206 named on ``pclk``: in place, the router loses a clock port's connection to the wire
-that it kept, and this time its own check did not stop on it. The next step is the same clean-up with ``clk``
-unwired as well (``make eco-route ECO_CLEANUP=1 ECO_CLEANUP_NETS="pclk clk"``, on round 1's release list, which
-this clean-up started from), then the full sign-off. It has not run. ``ECO_CLEANUP`` stays off by default.
+that it kept, and this time its own check did not stop on it. The two ports stand 3 um apart on M5 at the south
+edge (``pclk`` at x = 90.93 um, ``clk`` at 93.99 um), and neither pin's centre lies on a routing track (DRT-0422
+for both). In the layout that went in, ``clk`` reached its port by an M5, M6, M7, M6, M5 stack from (93.99, 0.46)
+up to (93.99, 19.45) um and then M4 to its first buffer; in the layout that came out, every wire of that stack was
+gone and the rest of the net was routed, without the port.
+
+Clean-up in place, with ``pclk`` and ``clk`` unwired (the default from commit 9c50157)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco.mk`` now runs the clean-up after every scratch route (``ECO_CLEANUP ?= 1``) and unwires both clock port
+nets first (``ECO_CLEANUP_NETS ?= pclk clk``), so that the router routes each from its port again, as in the
+full route of release 1.0, instead of keeping a wire that it can lose. ``make eco-route`` from commit 9c50157 ran
+the scratch route with round 2's committed list (253 released nets, one pass, no marker) and then the clean-up,
+on 8 threads:
+
+- The scratch route, run a second time on the same inputs, wrote a spliced database byte-identical to the one of
+  the first round 2 run (sha256 ``48e90001...dc4c`` both times): the scratch route repeats exactly.
+- The clean-up's violations after iterations 0 to 8 were 1,772, 1,737, 1,724, 124, 32, 6, 1, 1 and 0. It ended
+  after 1 h 19 min (peak 28.1 GB, 852,050 vias) with no router marker and 0 antenna violations.
+- ``signoff run signoff/ugs.toml --only routing,frozen`` on that database (``-D eco_build`` pointing at it):
+  routing 5 of 5 items passed (0 of 74,702 signal nets open, 0 rule violations, 0 shorts, none above M7,
+  559,309 um of wire); frozen 7 of 7 passed, with 798 cells added, 1,176 removed, none resized or moved, and
+  4,472 nets rerouted (6.0% of the 74,702 signal nets, against 1,959 that the ECO routed itself: the clean-up
+  rips up and reroutes around each violation).
 
 Timing after the route
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The repair sessions (``flow/scripts/eco.tcl``, each mode on the extracted layout) found nothing to repair in
-either mode, on trial 3c's layout and on round 2's (``make eco-repair``), so the repair's route kept the layout
-as it was (0 nets to route). The flow's own figures on round 2's layout: setup +58.6 ps at SS, hold +10.1 ps at
-FF, in func and in shift.
+either mode on trial 3c's layout and on round 2's spliced layout, so the repair's route kept the layout as it
+was (0 nets to route). The flow's own figures on round 2's spliced layout: setup +58.6 ps at SS, hold +10.1 ps
+at FF, in func and in shift.
+
+On the cleaned-up layout (``make eco-repair`` from commit 9c50157), func again found nothing (setup +58.1 ps at
+SS, hold +9.9 ps at FF; no margin in func). Shift repairs hold with the flow's 10 ps margin, and one endpoint
+stood at +9.9 ps (``u_corr.u_corr_mem.u_corr_mem1.u_macro/wd_in[24]``, reached from the scan input of
+``u_corr.g_lane[3].u_lane.acc_re[9]``): one hold buffer was inserted, legalized with every other cell locked
+(0.0 um of displacement), and shift hold read +10.8 ps after it. Its two nets went through the scratch route (one
+pass, no marker, 74,683 nets held) and then the clean-up in place with ``pclk`` and ``clk`` unwired, as after the
+patch: violations after iterations 0 to 6 were 974, 945, 944, 19, 7, 7 and 0, in 1 h 7 min (peak 28.9 GB).
 
 ``signoff run signoff/ugs.toml -D eco_build=build/eco_prev --only logic,layout,timing`` on trial 3c's layout,
 filled and streamed by the release's own stages, passed placement, structure, grid, frozen, crossings,
