@@ -120,8 +120,19 @@ ECO_ROUTE_SCRATCH = mkdir -p $(1) && rm -f $(1)/scratch.odb $(1)/routed_nets.txt
 # a port pin off the routing grid: pclk in the in-place route (DRT-0206), clk in a clean-up that unwired pclk alone
 # (runs/eco-1.1.rst). Unwired, both are routed from the port again. ECO_CLEANUP=0 leaves the spliced layout as it is.
 # On a failure the spliced layout is removed, so that the stage is not taken as done.
+# ECO_CLEANUP_AT says where the clean-up runs. repair (the default): once, at the end of the repair stage, on the
+# patch's and the repair's wiring together; the route stage then leaves the spliced layout as it is, and the
+# repair reads that layout's extraction. route: after the patch's scratch route, and again after the repair's
+# only when the repair routed nets. Each clean-up is a detailed route of the whole die (about 70 to 80 minutes on
+# 8 threads), and the timing that signs off is measured on the layout after the last one in either order.
 ECO_CLEANUP ?= 1
 ECO_CLEANUP_NETS ?= pclk clk
+ECO_CLEANUP_AT ?= repair
+ifeq ($(filter route repair,$(ECO_CLEANUP_AT)),)
+$(error ECO_CLEANUP_AT is route or repair)
+endif
+ECO_CLEANUP_ROUTE = $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP)),$(filter route,$(ECO_CLEANUP_AT)))
+ECO_CLEANUP_REPAIR = $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP)),$(filter repair,$(ECO_CLEANUP_AT)))
 ECO_ROUTE_CLEANUP = mkdir -p $(1) && rm -f $(1)/5_3_eco.odb $(1)/5_3_eco_unwire.txt && \
   ECO_UNWIRE_INPUT=$(2) ECO_UNWIRE_NETS="$(ECO_CLEANUP_NETS)" ECO_UNWIRE_OUTPUT=$(1)/5_3_eco_repaired.odb \
     $(OPENROAD) -log $(1)/unwire.log eco/unwire.tcl > /dev/null && \
@@ -137,10 +148,10 @@ ECO_ROUTE_FILES := $(ECO_RELEASE_NETS) eco/unwire.tcl eco/eco_nets.py $(SCRIPTS)
   eco/scratch_route.py eco/splice.py
 $(ECO_STAMPS)/eco_route: $(ECO_RESULTS)/eco_1_patch.odb FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/eco_1_patch.odb $(ECO_ROUTE_FILES) -- $(ECO_SETTINGS) $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER) \
-	  $(ECO_CLEANUP) $(ECO_CLEANUP_NETS)
+	  $(ECO_CLEANUP) $(ECO_CLEANUP_NETS) $(ECO_CLEANUP_AT)
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_STAMPS)/eco_route
 	$(call ECO_ROUTE,$(ECO_DIR)/route_patch,$(ECO_RESULTS)/eco_1_patch.odb,$@,$(ECO_RESULTS)/eco_touched_nets.txt,$(ECO_RELEASE_NETS))
-	$(if $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP))),$(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_cleanup,$@))
+	$(if $(ECO_CLEANUP_ROUTE),$(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_cleanup,$@))
 eco-route: $(ECO_RESULTS)/eco_2_route.odb
 
 # The scratch route's own checks, each run once on a bad input that it must fail: a touched list that names a
@@ -165,12 +176,12 @@ eco-route-selftest: $(ECO_RESULTS)/eco_2_route.odb
 
 # Repair both modes on the extracted layout, then route the repairs
 # Each mode is a session of its own on the same extraction, func first and then shift on its result. The
-# route keeps the layout as it is when neither repair changed anything; when it routed a repair's nets, the
-# clean-up in place follows, as after the patch's route.
+# route keeps the layout as it is when neither repair changed anything. The clean-up in place follows it always
+# with ECO_CLEANUP_AT=repair, and with ECO_CLEANUP_AT=route only when the repair's route routed nets.
 $(ECO_STAMPS)/eco_repair: $(ECO_RESULTS)/eco_2_route.odb FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/eco_2_route.odb $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/fence.tcl $(SCRIPTS)/views_spef.tcl \
 	  $(SCRIPTS)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_ROUTE_FILES) -- $(ECO_SETTINGS) $(FF_LIB_FILES) \
-	  $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER) $(ECO_CLEANUP) $(ECO_CLEANUP_NETS)
+	  $(ECO_ROUTE_METHOD) $(ECO_ROUTE_FALLBACK) $(ECO_SCRATCH_END_ITER) $(ECO_CLEANUP) $(ECO_CLEANUP_NETS) $(ECO_CLEANUP_AT)
 $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/eco_repair
 	VIEWS_DIR=$(ECO_DIR)/extract INPUT_ODB=$(ECO_RESULTS)/eco_2_route.odb \
 	  $(OPENROAD) -log $(ECO_LOGS)/eco_3_spef.log $(SCRIPTS)/views_spef.tcl > /dev/null
@@ -181,8 +192,9 @@ $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/eco_repair
 	  ECO_SPEF=$(ECO_DIR)/extract/$(DESIGN_NAME).spef \
 	  $(OPENROAD) -log $(ECO_LOGS)/eco_3_repair_shift.log $(SCRIPTS)/eco.tcl > /dev/null
 	$(call ECO_ROUTE,$(ECO_DIR)/route_repair,$(ECO_RESULTS)/eco_3_shift.odb,$@,)
-	$(if $(and $(filter scratch,$(ECO_ROUTE_METHOD)),$(filter 1,$(ECO_CLEANUP))),if [ -s $(ECO_DIR)/route_repair/routed_nets.txt ]; \
+	$(if $(ECO_CLEANUP_ROUTE),if [ -s $(ECO_DIR)/route_repair/routed_nets.txt ]; \
 	  then $(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_repair_cleanup,$@); fi)
+	$(if $(ECO_CLEANUP_REPAIR),$(call ECO_ROUTE_CLEANUP,$(ECO_DIR)/route_cleanup,$@))
 eco-repair: $(ECO_RESULTS)/eco_3_repair.odb
 
 # Fill, final database, GDS and the hand-off views, by the release's own stages
