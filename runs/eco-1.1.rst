@@ -7,8 +7,11 @@ into it with every other cell held in place, and routes the patch incrementally.
 719f622 (the scratch route; round 2 ran with 719f622's scripts before its release list was read through
 ``eco/eco_nets.py``, which resolves the same names). The first
 session's detailed route stopped with DRT-0206; the second routed the patch in a scratch session with every
-other wire held (attempt 3), and its layouts pass every check of the sign-off command that was run on them but
-routing, where corner-spacing violations between routed and held wires remain. Release 1.1 is not signed off.
+other wire held (attempt 3), and its layouts passed every check of the sign-off command that was run on them but
+routing, where corner-spacing violations between routed and held wires remained. A clean-up in place with both
+clock port nets unwired removed them (commit 9c50157). The release build, from an empty ``build/`` on a new
+machine with commit f511069's scripts (``make eco-start``, ``make eco-gds``, then ``make eco-check`` and
+``signoff run``), is the last section but the pictures; its figures are release 1.1's.
 
 Reason for the RTL change
 -------------------------
@@ -310,39 +313,101 @@ branches, mutants 28 of 30 and 17 of 20 (none of the 50 drawn falls in the new l
 are release 1.0's: set_cycles 16,914 and set_latency 18,340. ``tests/limit_mutants/run.sh`` caught 12 of 12
 mutants of the new lines, and its self-test failed on a mutant that changes nothing, as it must.
 
+Release build from an empty build (commit f511069)
+--------------------------------------------------
+
+Commit f511069 moves the clean-up in place to the end of the repair stage (``ECO_CLEANUP_AT=repair``, the
+default): the repair reads the spliced layout's extraction, and one clean-up then routes in place whatever the
+patch's and the repair's scratch routes left, instead of one clean-up after each (two whole-die routes of about
+70 to 80 minutes when the repair changes the layout, as it did above). ``ECO_CLEANUP_AT=route`` keeps the former
+order. The build ran on a new machine with an empty ``build/``, on 8 threads:
+
+- Start: ``make eco-start`` rebuilt release 1.0 from commit 78182db in 2 h 25 min (synthesis 2 min, placement
+  20, the tree with its shift session 4, global route with its shift session 29 while CI ran alongside, detailed
+  route with its shift session 1 h 26 min, of which the router 1 h 21 min with a peak of 27.9 GB, and the ECO,
+  fill, final database and GDS 3). The DEF's sha256 equals the released one
+  (``6_final.def: OK`` against ``eco/release-1.0.sha256``); the GDS's is ``ccc666ad...``, which differs from
+  both earlier streams only by the date records, as above.
+- Synthesis of the new RTL, the plan and the patch gave the figures above: 798 cells added, 1,176 removed, 353
+  start nets reused.
+- The scratch route (round 2's committed list, 253 released nets) routed 1,959 nets in one pass with no marker
+  (16 min), and the spliced database is byte-identical to those of the two earlier runs (sha256
+  ``48e90001...dc4c``): the patch and the scratch route repeat exactly on another machine.
+- Repair on the spliced layout's extraction: nothing in func (no setup, slew or hold violation) and nothing in
+  shift (no hold violation below the 10 ps margin), so the repair's route had 0 nets to route.
+- Clean-up in place with ``pclk`` and ``clk`` unwired: violations after iterations 0 to 8 were 1,772, 1,737,
+  1,724, 124, 32, 6, 1, 1 and 0, the same as in the earlier clean-up of the same spliced layout. It ended
+  after 1 h 9 min (router 1 h 5 min, peak 28.6 GB, 852,050 vias) with no router marker and 0 antenna violations.
+- ``make eco-gds``: fill, final database and GDS from the cleaned-up layout (1 h 36 min for ``make eco-gds``
+  from the start check, the clean-up included).
+- ``make eco-check``: the hand-off views, ``eco-route-selftest``, ``check-final``, ``check-final-selftest`` and the
+  tree report, run alongside the sign-off run: all passed (exit 0, 30 min). ``check-final``: floorplan and scan (9 chains,
+  8,718 flops, 0 scan flops left out), Vt mix 0.24% SLVT, clock arrivals at the port registers (clk at SS worst
+  +30.3 ps, at FF +20.7 ps, in a 55.6 ps window; clk spread 70.6 ps at SS), register file, scan shift through
+  every chain, four-state simulation and the views read back by a top level; ``check-final-selftest``: every check
+  failed on its bad input; the scratch route and the splice failed on theirs.
+- ``signoff run -j 8 --record signoff/ugs.toml``: SIGNOFF PASS, 29 checks passed (antenna, rebuilt,
+  levels, faults and record had nothing to judge), in 20 min, ``runs/signoff.csv`` written by it. Setup at SS
+  +33.9 ps in func (``m_axis_grp_tready`` to ``u_out.set_count[15]``) and +4,576 ps in shift; hold at FF +9.9 ps in
+  func and in shift (``u_corr.u_fetch.set_users[2]`` to the scan input of ``u_corr.g_lane[3].u_lane.acc_re[9]``);
+  routing 5 of 5 (0 of 74,702 nets open, 0 rule violations, 0 shorts, 559,309 um of wire); the KLayout deck 0
+  violations on the 68 windows it drew (30,456 markers in 18 rules that stock blocks break too, not judged); LVS,
+  grid, gatesim (22 of 22), equiv and rtl passed; frozen 7 of 7 with 798 cells added, 1,176 removed, none resized
+  or moved, and 4,472 nets rerouted (6.0% of 74,702); power 53.9 mW and IR drop 0.70% on VDD and 0.67% on VSS
+  (estimates).
+- ``signoff run signoff/ugs.toml --release`` runs on the commit that first holds these figures; its result is
+  recorded here in the commit after it.
+
 Before and after
 ----------------
+
+Release 1.0's figures are route-5's sign-off; release 1.1's are sign-off's on the release build above (``signoff
+run -j 8 --record``, ``runs/signoff.csv``). Power and IR drop rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (route-5, sign-off)
-     - Release 1.1 (eco-1.1)
-   * - Setup at SS
+     - Release 1.1 (eco-1.1 release build, sign-off)
+   * - Setup at SS, func
      - +39.4 ps
-     - not signed off; +33.1 ps in ``signoff --only timing`` on trial 3c's layout; +33.16 ps in round 2's
-       hand-off timing report (``runs/timing-eco-1.1.rst``)
+     - +33.9 ps (``m_axis_grp_tready`` to ``u_out.set_count[15]``)
+   * - Setup at SS, shift
+     - met
+     - +4,576 ps (``scan_en`` to ``u_apb.apb_pready``)
    * - Hold at FF, func and shift
      - +10.9 ps
-     - not signed off; +10.5 ps in both modes on trial 3c (sign-off's timing check); +10.07 ps in both modes
-       in round 2's hand-off timing report
+     - +9.9 ps in both modes (to the scan input of ``u_corr.g_lane[3].u_lane.acc_re[9]``)
    * - Cells
-     - 69,022 synthesized, 74,990 placed logic cells, cell area 10,418 um2
-     - 68,627 synthesized; 74,612 placed (1,176 removed, 798 added, none moved), cell area 10,398 um2 (trial 3c)
+     - 69,022 synthesized (sign-off's count), 74,990 placed logic cells
+     - 68,620 synthesized (sign-off's count), 74,612 placed (1,176 removed, 798 added, none moved or resized)
+   * - Cell area
+     - 10,418.4 um2
+     - 10,398.1 um2
    * - Nets rerouted
      - none
-     - 1,959 routed by the ECO (1,706 touched and 253 released held nets) of 74,702, 2.6%; sign-off's frozen
-       check counted 2,899 nets with changed wiring on trial 3c
+     - 4,472 of 74,702 signal nets (6.0%), sign-off's frozen check: 1,959 routed by the scratch route and the
+       rest ripped up and rerouted by the clean-up around its violations
    * - Wire length
      - 541,705 um
-     - 559,120 um (round 2, sign-off's routing check)
+     - 559,309 um (852,050 vias)
    * - DRC
-     - clean
-     - 70 corner-spacing violations in sign-off's routing check (round 2); the KLayout deck not run
-   * - Power, IR drop
-     - 53.9 mW, 0.70% (estimates)
-     - 53.9 mW, 0.70% (trial 3c, estimates)
+     - no router marker, KLayout deck clean
+     - no router marker; sign-off routing 0 rule violations, 0 shorts, 0 opens; KLayout deck 0 violations
+   * - Power
+     - 53.9 mW (estimate)
+     - 53.9 mW (estimate)
+   * - IR drop
+     - 0.70% VDD, 0.67% VSS (estimates)
+     - 0.70% VDD, 0.67% VSS (estimates)
+
+Setup fell by 5.5 ps on a path of the output unit, which the patch did not change. The hand-off timing report
+gave +33.16 ps on this path already on round 2's spliced layout, before any clean-up, so the loss comes with the
+patch's wiring or loads and not from the clean-up (+33.87 ps after it); its cause was not traced. Hold at FF fell by 1.0 ps to +9.9 ps, 0.1 ps under the
+flow's 10 ps repair margin: the repair ran on the spliced layout, where this endpoint stood at +10.1 ps, and
+the clean-up after it moved the endpoint. Sign-off's bar is 0 ps with the 8 ps hold uncertainty, which both
+figures include.
 
 Pictures
 --------
@@ -356,9 +421,10 @@ beside the register block and the crossing, with the nets of the new GROUP_LIMIT
 Not run
 -------
 
-The in-place route of round 2's layout; a release round after round 2; the KLayout DRC and LVS decks, gatesim
-and the full ``signoff run`` on any ECO layout; ``signoff run --release``. The own checks of ``make eco-check``
-ran on round 2's layout and passed (below). Release 1.1 is not signed off.
+The in-place route of the patch itself with both clock port nets unwired (``ECO_ROUTE_METHOD=incremental``
+after ``eco/unwire.tcl``), which would show whether the scratch route is still needed; DRT-1231 on route-5's own
+database was not tried again. Each is a whole-die route of about 28 GB, and this machine holds one at a time.
+The KLayout deck ran on 68 of the die's 340 windows, as sign-off draws them; the others were not run.
 
 Own checks on round 2's layout
 ------------------------------
@@ -368,6 +434,7 @@ fill, final database, GDS, the hand-off views, ``eco-route-selftest`` (the scrat
 failed on its bad input, as it must), ``check-final`` (floorplan and scan: 9 chains, 8,718 flops, the 8 new
 registers among them; Vt mix 0.24% SLVT; clock arrivals at the port registers; register file; scan shift through
 every chain; four-state simulation; the views read back by a top level), ``check-final-selftest`` (every check
-failed on its bad input) and the tree report. All passed. ``runs/timing-eco-1.1.rst`` is the views' timing
-excerpt (``make BUILD_DIR=build/eco runs-timing RUN=eco-1.1``): func setup +33.16 ps at SS
-(``u_out.set_count[15]``), hold +10.07 ps at FF in func and shift, every group met.
+failed on its bad input) and the tree report. All passed. The views' timing excerpt of that layout (``make
+BUILD_DIR=build/eco runs-timing RUN=eco-1.1``) gave func setup +33.16 ps at SS (``u_out.set_count[15]``), hold
++10.07 ps at FF in func and shift, every group met. ``runs/timing-eco-1.1.rst`` now holds the same excerpt of the
+release build's layout: setup +33.87 ps at SS, hold +9.91 ps at FF in func and shift, every group met.

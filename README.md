@@ -11,13 +11,11 @@ SRAM macros. The design is described in `doc/specification.rst` and its ports an
 
 <img src="runs/route.png" width="360" alt="Routed layout of ugs">
 
-**Status: release 1.0, signed off; release 1.1 in progress, not signed off.** Release 1.0 is built from commit
-91a5c2c by run route-5 (`runs/route-5.rst`). From an empty `build/`, `make grt`, `make route` and `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS, with every own check of `make check-final` passing and failing on its
-bad input in `make check-final-selftest`. Release 1.1 adds the GROUP_LIMIT register as a functional ECO on
-release 1.0's routed layout. Its RTL, bench, coverage and mutants pass, its patch is placed, proved equivalent and
-routed with every other wire held, and its timing is met, but the sign-off routing check still finds
-corner-spacing violations between routed and held wires (eco-1.1, `runs/eco-1.1.rst`).
+**Status: release 1.0 and release 1.1, signed off.** Release 1.0 is built from commit 91a5c2c by run route-5
+(`runs/route-5.rst`). From an empty `build/`, `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS, with every own check of `make check-final` passing and failing on its bad input in `make
+check-final-selftest`. Release 1.1 adds the GROUP_LIMIT register as a functional ECO on release 1.0's routed
+layout, with every other cell held in place (SIGNOFF PASS in `signoff run -j 8 --record signoff/ugs.toml`; eco-1.1, `runs/eco-1.1.rst`).
 
 ## Targets and results
 
@@ -51,50 +49,71 @@ views and are estimates.
 Release 1.1 adds the GROUP_LIMIT register (0x01C, reset 15): a group holds at most L + 1 users, with L latched
 when a set starts grouping. At the reset value the group lists and cycle counts are release 1.0's. The change
 is made as an ECO on release 1.0's final layout (`make eco-signoff`, `runs/eco-1.1.rst`), so every other cell
-keeps its place and its wiring. It is not signed off yet.
+keeps its place, and every net that the ECO did not route keeps its wiring.
 
-Done in eco-1.1 (commits 4c457dc to this one):
+**Release 1.1 is signed off.** On the release build below, `signoff run -j 8 --record signoff/ugs.toml`
+gave SIGNOFF PASS with `[frozen]` in it (29 checks passed; antenna, rebuilt, levels, faults and record had
+nothing to judge). The release run, `signoff run signoff/ugs.toml --release`, runs on the commit that first
+holds this section; its result and that commit's name are recorded here in the commit after it.
+
+Its figures come from the release build of eco-1.1: from an empty `build/` on a new machine, with commit
+f511069's scripts, `make eco-start`, `make eco-gds`, `make eco-check` and `signoff run -j 8 --record
+signoff/ugs.toml` (`runs/eco-1.1.rst`, section "Release build from an empty build"). Setup and hold are
+sign-off's; power and IR drop rest on the typical-only SRAM views and are estimates.
+
+| Figure | Release 1.0 (route-5) | Release 1.1 (eco-1.1) |
+|---|---|---|
+| Setup at SS, func | +39.4 ps | +33.9 ps |
+| Hold at FF, func and shift | +10.9 ps | +9.9 ps in both modes |
+| Cells | 69,022 synthesized, 74,990 placed | 68,620 synthesized, 74,612 placed (1,176 removed, 798 added, none moved or resized) |
+| Cell area | 10,418.4 um2 | 10,398.1 um2 |
+| Nets rerouted | none | 4,472 of 74,702 (6.0%) |
+| Wire length | 541,705 um | 559,309 um |
+| DRC | clean | no router marker, 0 rule violations, 0 shorts, 0 opens; KLayout deck clean |
+| Power | 53.9 mW (estimate) | 53.9 mW (estimate) |
+| IR drop | 0.70% VDD, 0.67% VSS (estimates) | 0.70% VDD, 0.67% VSS (estimates) |
+
+Closed in this release:
 
 - The RTL change, reviewed against the specification first (design review rows C1 and G1 to G7), and the
   specification, interface and integration notes for release 1.1.
 - Model and bench: random sets at L = 0, 1, 7 and 15, the register and its resets, and writes swept across the
-  start of grouping. `signoff run --only lock,design,bench,coverage,mutants` passed: coverage 99.66% of lines
-  and 99.41% of branches, mutants 28 of 30 and 17 of 20, set_cycles 16,914 as in release 1.0. Twelve mutants of
-  the new lines were all caught (`tests/limit_mutants/run.sh`).
-- The start: release 1.0 rebuilt here from commit 78182db, with a DEF whose sha256 equals the released one
-  (`bf8ffdad...`). The GDS differs only in its date records.
+  start of grouping. Coverage 99.66% of lines and 99.41% of branches, mutants 28 of 30 and 17 of 20,
+  set_cycles 16,914 as in release 1.0 (sign-off's bench, coverage and mutants checks, eco-1.1). Twelve mutants
+  of the new lines were all caught (`tests/limit_mutants/run.sh`).
+- The start: release 1.0 rebuilt from commit 78182db, with a DEF whose sha256 equals the released one
+  (`bf8ffdad...`), on two machines. The GDS differs only in its date records.
 - The patch: 57 endpoints changed and 8 registers added. 798 cells were added and 1,176 removed, 353 start nets
   were reused, and every unchanged cell was locked while the new ones were legalized (3.6 um at most).
-  `signoff run --only equiv,frozen` passed on the patched database.
-- The detailed route (eco-1.1, attempts 1 to 3 in `runs/eco-1.1.rst`). Routed in place, the router stops with
-  DRT-0206 on `pclk`, a net that the patch does not touch. Routed in a scratch session with every other wire
-  held as fixed special wiring (`eco/scratch_route.py`), the 1,706 touched nets route with no router marker, and
-  `eco/splice.py` puts their wiring back by name, each wire checked against its source. Release 1.0's wiring
-  stays bit for bit on every held net.
-- Repair of both modes on the extracted layout (`make eco-repair`): nothing to repair. The hand-off timing report
-  of the routed layout (round 2, `runs/timing-eco-1.1.rst`) gives setup +33.16 ps at SS and hold +10.07 ps at FF
-  in func and shift, every group met.
-- `make eco-check` on that layout: fill, GDS, views, and every own check of `make check-final` passed, each
-  failing on its bad input in `check-final-selftest`; the scratch route and splice fail on theirs
-  (`make eco-route-selftest`). Picture of the routed layout with the ECO's cells and nets: `runs/eco-1.1-routed.png`.
-- `signoff run --only logic,layout,timing` on an ECO layout (trial 3c) passed every check that it ran but routing:
-  setup +33.1 ps at SS, hold +10.5 ps at FF in both modes, frozen with 798 cells added, 1,176 removed and none
-  moved, power 53.9 mW and IR drop 0.70% (estimates).
-- `eco/eco.mk` redoes a stage when its inputs' content changes, by stamps as the release's own flow does.
+  Equivalence proves the final netlist against the new synthesis.
+- The detailed route: the patch's nets routed in a scratch session with every other wire held as fixed special
+  wiring, spliced back by name, then a clean-up in place with both clock port nets unwired, in which the router
+  judges every rule between all nets (eco-1.1, attempts 1 to 3 and the clean-up in `runs/eco-1.1.rst`).
+- Repair of both modes at SS and FF on the extracted layout (`make eco-repair`): nothing to repair in the
+  release build.
+- Own checks on the ECO's layout (`make eco-check`): fill, GDS, views, every check of `make check-final` and
+  its self-tests, the scratch route's and splice's self-tests.
+- CI: `.ci/run` from a clean clone of commit f511069, as root with an empty HOME, passed its 9 checks in 26 min.
+- Pictures: `runs/eco-1.1-routed.png` (the routed layout, the ECO's cells and nets marked),
+  `runs/eco-1.1-cells.png` and `runs/units.png` (the patched placement, coloured by unit).
 
 Open in this release:
 
-- Routing is not clean. The router judges neither a routed wire's corner spacing against fixed special wiring
-  nor a fixed wire against a new cell's pin, so `signoff run --only routing` found 161 violations on the first
-  scratch layout, all between a routed and a held net or a new cell. Releasing the held nets that it names
-  (`eco/release-1.1.nets`, generated by `eco/release_from_routing.py`) took that to 86 and then 70
-  corner-spacing violations (rounds 1 and 2). A clean-up in place on the spliced layout, with `pclk` unwired
-  (the in-place route's DRT-0206 net), lets the router judge every rule between all nets: it ended with no marker (round 1's layout, 1 h 56 min),
-  and `signoff run --only routing,frozen` found 0 rule violations and 0 shorts and passed frozen, but one open:
-  the `clk` port no longer reaches its first buffer, the same port fault as DRT-0206 on `pclk`. The clean-up
-  with `clk` unwired too (`ECO_CLEANUP=1 ECO_CLEANUP_NETS="pclk clk"`) is the next step; it has not run.
-- Not run on an ECO layout: the KLayout DRC and LVS decks, gatesim, the full `signoff run` and
-  `signoff run --release`. Both items stand in `signoff/pending`.
+- The router's clock port fault. Routed in place, `detailed_route` loses a clock port's connection when it
+  rips up a wire that reaches the off-grid port pin (DRT-0206 on `pclk`; an open `clk` port in a clean-up with
+  `pclk` alone unwired). The ECO works round it by unwiring both clock port nets before the clean-up, so that
+  the router routes them from the port. The in-place route of the patch itself with both unwired
+  (`ECO_ROUTE_METHOD=incremental`) was not run again, and DRT-1231 on route-5's own database was not tried
+  again. This stands in `signoff/pending` as a router fault (`tool:`).
+- The ECO's route costs a whole-die detailed route (the clean-up, about 70 minutes on 8 threads), and 4,472 nets
+  (6.0%) were rerouted, 2,513 of them by the clean-up around its violations, not by the patch. A metal-only
+  change is impossible without spare cells (below).
+- Hold at FF ended at +9.9 ps, 0.1 ps under the flow's 10 ps repair margin, because the repair runs before the
+  clean-up (`ECO_CLEANUP_AT=repair`); sign-off's bar (0 ps after the 8 ps hold uncertainty) is met. Setup fell
+  5.5 ps, to +33.9 ps, on an output-unit path that the patch did not change; it stood at +33.2 ps already on the
+  spliced layout before the clean-up, and its cause was not traced.
+- The three findings of release 1.0's review stand (What is open, below): no spare cells, the four delay buffers
+  at the `clk` root, and the hold buffers on scan paths.
 
 ## Release 1.0
 
@@ -139,7 +158,7 @@ failing test or a change request, and is recorded in `runs/`.
 | Class | Before | After | Runs |
 |---|---|---|---|
 | Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route; shift hold met in sign-off at every corner, worst +10.9 ps | shift-1, shift-2, route-4, route-5 |
-| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | in place: DRT-1231 with nothing changed (route-5), DRT-0206 on `pclk` with release 1.1's patch (eco-1.1). In a scratch session with every other wire held: the patch routes with no router marker in about 15 minutes a pass, but the sign-off routing check finds corner-spacing violations against the held wiring (161, then 86 and 70 after releasing the held nets it names) | eco-4, route-4, route-5, eco-1.1 |
+| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | in place: DRT-1231 with nothing changed (route-5), DRT-0206 on `pclk` with release 1.1's patch (eco-1.1). In a scratch session with every other wire held, the patch routes with no router marker in about 15 minutes a pass, but the sign-off routing check found corner-spacing violations against the held wiring (161, then 86 and 70 after releasing the held nets it names). A clean-up in place on the spliced layout, with both clock port nets unwired first (the router loses a clock port's connection when it rips up a wire that reaches the off-grid port pin), ends with no marker and passes sign-off's routing check; it adds a whole-die route of about 80 minutes | eco-4, route-4, route-5, eco-1.1 |
 | Reproducible synthesis | a different netlist on every build | one sha256 in eight builds, route-4 and route-5 (new machine); placement repeats (+85.65 ps) | synth-repro, route-4, route-5 |
 | Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (825 in route-5), setup +48.0 ps against +44.3; stray registers moved off branch nets | tree-1, route-4, route-5 |
 | Sign-off | SIGNOFF FAIL: shift hold (route-3), one clock pin slew at TT (route-4) | SIGNOFF PASS, `signoff/pending` holding only the router's `tool:` row (route-5) | route-3, route-4, route-5 |
@@ -160,8 +179,9 @@ failing test or a change request, and is recorded in `runs/`.
   (4,303 buffers, 2.5% of cell area) went mostly into scan paths, while the 12 ps loss from global route to the
   extracted layout that called for it was on a func path. A margin for func alone, with shift held to its own
   smaller margin, was not tried.
-- Detailed routing and sign-off ran once for route-5, so their repeat from one clean build to the next is not
-  shown. A second clean clone gave byte-identical databases through global route (route-5).
+- Sign-off of release 1.0 ran once from a clean build (route-5). Its detailed route does repeat: release 1.0
+  rebuilt from commit 78182db on two machines gave the released DEF both times (eco-1.1), and release 1.1's
+  scratch route gave a byte-identical spliced database in three runs on two machines.
 - Global route repairs hold to 20 ps, which took 4,303 buffers, most of them on scan paths, and 2.5% of cell
   area. A smaller margin that still clears the extracted layout was not searched for.
 - Power and IR drop rest on SRAM power from their Liberty views and the limits' per-instance figures.
@@ -184,7 +204,7 @@ and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flo
 | Release | How to build it | Sign-off |
 |---|---|---|
 | 1.0 | Check out commit 78182db (for example `git worktree add ../ugs-1.0 78182db`), then run `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record` there. | SIGNOFF PASS, route-5 |
-| 1.1 | From this checkout, `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below, the own checks on the ECO's layout and `signoff run signoff/ugs.toml`. | see Release 1.1 |
+| 1.1 | From this checkout, `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 |
 
 The ECO of release 1.1 is one chain of make targets, each saving its database in `build/eco/results`:
 
@@ -195,7 +215,7 @@ The ECO of release 1.1 is one chain of make targets, each saving its database in
 | `make eco-plan` | `eco/plan.py`: the endpoints whose function changed, their cones, the start nets reused and the dead gates (`eco_plan.txt`) |
 | `make eco-patch` | `eco/patch.tcl`: fill removed, the plan applied inside an incremental global route, new cells legalized with every other cell locked (`eco_1_patch.odb`) |
 | `make eco-route` | detailed route of the touched nets in a scratch session with every other wire held as fixed special wiring, spliced back by name (`eco/scratch_route.py`, `eco/splice.py`); held nets named by the router's markers or listed in `eco/release-1.1.nets` are released and routed too (`eco_2_route.odb`). `ECO_ROUTE_METHOD=incremental` routes in place instead, which stops with DRT-0206 here |
-| `make eco-repair` | extraction, setup, slew and hold repair in func and hold repair in shift, each on the extracted layout, then the repairs routed (`eco_3_repair.odb`) |
+| `make eco-repair` | extraction, setup, slew and hold repair in func and hold repair in shift, each on the extracted layout, the repairs routed in the scratch session, then the clean-up in place: `detailed_route` on the whole database with `pclk` and `clk` unwired first (`eco/unwire.tcl`, `flow/scripts/eco_route.tcl`), so that the router judges every rule between all nets (`eco_3_repair.odb`). `ECO_CLEANUP_AT=route` cleans up after the patch's route instead, and again after a repair that routed nets |
 | `make eco-gds`, `make eco-views`, `make eco-check` | fill, final database, GDS, hand-off views in `build/eco/views`, and the own checks, by the release's own stages with `BUILD_DIR=build/eco` |
 | `make eco-route-selftest` | the scratch route and the splice, each run on a bad input that it must fail (part of `make eco-check`) |
 | `eco/release_from_routing.py` | the held nets of a sign-off routing report, for `eco/release-1.1.nets` (a generated file) |
@@ -226,7 +246,7 @@ shift session 23 (most of it in hold repair to 20 ps), and detailed routing 79 m
 (route-5). The ECO took 4 minutes when it had nothing to repair. GDS and views took 12 minutes, the own checks
 with their self-tests and the tree report about 25, and the sign-off run 20. An ECO that changes the layout adds
 a full reroute of about 90 minutes (route-4), or, routed in a scratch session as release 1.1's ECO is, about 15
-minutes a pass (eco-1.1).
+minutes a pass and the clean-up in place, about 70 minutes (eco-1.1).
 
 Icarus cannot compile two lines of the RTL (`ugs_conf_mem.sv` and `ugs_group.sv`), so `tests/xcheck/run.sh`
 rewrites them in a build copy into forms with the same logic. The four-state check therefore runs on that copy.
