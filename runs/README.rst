@@ -256,7 +256,8 @@ reaches an SRAM is an estimate). Clocks are ideal until a clock tree is built.
    * - eco-1.1
      - RTL 4c457dc, ECO flow f511069 (scratch route, round 2's list, then the clean-up in place with pclk and
        clk unwired), on release 1.0's final layout (rebuilt from an empty build, DEF checksum equal)
-     - routed, filled, streamed and signed off: SIGNOFF PASS with [frozen] (signoff run --record)
+     - routed, filled, streamed and signed off: SIGNOFF PASS with [frozen] (signoff run --record), and in
+       signoff run --release on 18c4a0f (release 1.1)
      - +33.9 (sign-off)
      - 0
      - +9.9 (sign-off, FF)

@@ -11,7 +11,8 @@ other wire held (attempt 3), and its layouts passed every check of the sign-off 
 routing, where corner-spacing violations between routed and held wires remained. A clean-up in place with both
 clock port nets unwired removed them (commit 9c50157). The release build, from an empty ``build/`` on a new
 machine with commit f511069's scripts (``make eco-start``, ``make eco-gds``, then ``make eco-check`` and
-``signoff run``), is the last section but the pictures; its figures are release 1.1's.
+``signoff run``), is described in its own section below; its figures are release 1.1's, signed off at commit
+18c4a0f.
 
 Reason for the RTL change
 -------------------------
@@ -355,8 +356,9 @@ order. The build ran on a new machine with an empty ``build/``, on 8 threads:
   grid, gatesim (22 of 22), equiv and rtl passed; frozen 7 of 7 with 798 cells added, 1,176 removed, none resized
   or moved, and 4,472 nets rerouted (6.0% of 74,702); power 53.9 mW and IR drop 0.70% on VDD and 0.67% on VSS
   (estimates).
-- ``signoff run signoff/ugs.toml --release`` runs on the commit that first holds these figures; its result is
-  recorded here in the commit after it.
+- ``signoff run -j 8 signoff/ugs.toml --release`` on commit 18c4a0f, the first to hold these figures and
+  ``runs/signoff.csv``: SIGNOFF PASS, 30 checks passed, the record check among them with 20 of 20 figures equal
+  to ``runs/signoff.csv``; antenna, rebuilt, levels and faults had nothing to judge. 18c4a0f is release 1.1.
 
 Before and after
 ----------------

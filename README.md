@@ -53,8 +53,9 @@ keeps its place, and every net that the ECO did not route keeps its wiring.
 
 **Release 1.1 is signed off.** On the release build below, `signoff run -j 8 --record signoff/ugs.toml`
 gave SIGNOFF PASS with `[frozen]` in it (29 checks passed; antenna, rebuilt, levels, faults and record had
-nothing to judge). The release run, `signoff run signoff/ugs.toml --release`, runs on the commit that first
-holds this section; its result and that commit's name are recorded here in the commit after it.
+nothing to judge). Release 1.1 is commit 18c4a0f: `signoff run -j 8 signoff/ugs.toml --release` on it gave
+SIGNOFF PASS with 30 checks passed, the record of `runs/signoff.csv` among them (20 of 20 figures equal), and
+antenna, rebuilt, levels and faults had nothing to judge. The commits after 18c4a0f change only the documents.
 
 Its figures come from the release build of eco-1.1: from an empty `build/` on a new machine, with commit
 f511069's scripts, `make eco-start`, `make eco-gds`, `make eco-check` and `signoff run -j 8 --record
@@ -204,7 +205,7 @@ and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flo
 | Release | How to build it | Sign-off |
 |---|---|---|
 | 1.0 | Check out commit 78182db (for example `git worktree add ../ugs-1.0 78182db`), then run `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record` there. | SIGNOFF PASS, route-5 |
-| 1.1 | From this checkout, `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 |
+| 1.1 | Commit 18c4a0f (or a later one that changes no flow script, constraint or RTL): `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 (`--release` on 18c4a0f) |
 
 The ECO of release 1.1 is one chain of make targets, each saving its database in `build/eco/results`:
 
