@@ -94,7 +94,8 @@ Closed in this release:
   release build.
 - Own checks on the ECO's layout (`make eco-check`): fill, GDS, views, every check of `make check-final` and
   its self-tests, the scratch route's and splice's self-tests.
-- CI: `.ci/run` from a clean clone of commit f511069, as root with an empty HOME, passed its 9 checks in 26 min.
+- CI: `.ci/run` from a clean clone, as root with an empty HOME, passed its 9 checks on commit f511069 (26 min)
+  and on the release commit 18c4a0f (21 min).
 - Pictures: `runs/eco-1.1-routed.png` (the routed layout, the ECO's cells and nets marked),
   `runs/eco-1.1-cells.png` and `runs/units.png` (the patched placement, coloured by unit).
 
