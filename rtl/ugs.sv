@@ -32,7 +32,9 @@ module ugs #(
   logic            rst;
   logic            apb_reset_n;
   logic            apb_rst;
+  logic            core_reset_pclk_n;
   logic            core_ready;
+  logic            apb_reset_clk_n;
   logic            apb_ready;
 
   logic [1:0]      slot_free;
@@ -71,6 +73,7 @@ module ugs #(
   logic            corr_done;
   logic            loading;
   logic            waiting;
+  logic            corr_active;
   logic            corr_complete;
   logic [6:0]      corr_users;
 
@@ -142,16 +145,31 @@ module ugs #(
   assign apb_rst = !apb_reset_n;
 
   // Copy each domain's reset into the other
+  // The copy's own synchronizer clears at once, so a pulse shorter than a period is still caught. Its output
+  // changes at any time on assertion, so a two-flop synchronizer passes it on, and the other domain's logic
+  // sees it change only at an edge of its own clock, on assertion as on release.
   ugs_reset_sync u_core_reset_pclk (
     .clk         (pclk),
     .async_rst_n (rst_n),
-    .sync_rst_n  (core_ready)
+    .sync_rst_n  (core_reset_pclk_n)
+  );
+
+  ugs_sync u_core_ready_sync (
+    .clk      (pclk),
+    .async_in (core_reset_pclk_n),
+    .sync_out (core_ready)
   );
 
   ugs_reset_sync u_apb_reset_clk (
     .clk         (clk),
     .async_rst_n (presetn),
-    .sync_rst_n  (apb_ready)
+    .sync_rst_n  (apb_reset_clk_n)
+  );
+
+  ugs_sync u_apb_ready_sync (
+    .clk      (clk),
+    .async_in (apb_reset_clk_n),
+    .sync_out (apb_ready)
   );
 
   // Load the channel stream
@@ -229,6 +247,7 @@ module ugs #(
     .group_slot           (group_slot),
     .loading              (loading),
     .waiting              (waiting),
+    .corr_active          (corr_active),
     .corr_complete        (corr_complete),
     .corr_users           (corr_users)
   );
@@ -366,6 +385,7 @@ module ugs #(
     .clk               (clk),
     .rst               (rst),
     .apb_ready         (apb_ready),
+    .core_ready        (core_ready),
     .access            (access),
     .access_address    (access_address),
     .access_write_data (access_write_data),
@@ -389,7 +409,7 @@ module ugs #(
     .threshold         (threshold),
     .group_limit       (group_limit),
     .loading           (loading),
-    .correlating       (corr_busy),
+    .correlating       (corr_active),
     .grouping          (waiting || group_active || result_valid || out_busy),
     .corr_complete     (corr_complete),
     .corr_users        (corr_users),

@@ -13,6 +13,7 @@ module ugs_cdc (
   input  logic        clk,
   input  logic        rst,
   input  logic        apb_ready,
+  input  logic        core_ready,
   output logic        access,
   output logic [11:0] access_address,
   output logic [13:0] access_write_data,
@@ -31,6 +32,9 @@ module ugs_cdc (
   core_state_type core_state;
   logic           request_sync;
   logic           armed;
+  logic           abandoned;
+  logic           core_ready_sync;
+  logic           reset_seen;
   logic           acknowledge;
 
   // Hold the request on the pclk side
@@ -54,17 +58,47 @@ module ugs_cdc (
     .sync_out (acknowledge_sync)
   );
 
+  ugs_sync u_core_ready_sync (
+    .clk      (clk),
+    .async_in (core_ready),
+    .sync_out (core_ready_sync)
+  );
+
+  // Wait for the APB side to see the core reset
+  // The APB side's copy of the core reset falls a few pclk edges after rst_n, and a short core reset can end
+  // before that. A request raised in between will fail on the APB side, so it must not be served.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b0;
+    end else if (!core_ready_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Arm only after the request has been seen low
-  // A request left high by a transfer that a reset cut short must not be served twice.
+  // A request left high by a transfer that a reset cut short must not be served twice. After either reset
+  // the core waits for the request line to fall, in any state, so that an access still outstanding when the
+  // APB side was reset cannot keep it from arming.
   always_ff @(posedge clk) begin
     if (rst || !apb_ready) begin
       armed <= 1'b0;
-    end else if ((core_state == CORE_IDLE) && !request_sync) begin
+    end else if (reset_seen && !request_sync) begin
       armed <= 1'b1;
     end
   end
 
-  assign access = (core_state == CORE_IDLE) && armed && request_sync;
+  // Mark an access that an APB reset overtook
+  // Its access completes in the core, but the APB side has forgotten it, so no acknowledge is given. A
+  // request that reaches the core meanwhile is a new transfer, and is served once the old access is done.
+  always_ff @(posedge clk) begin
+    if (rst || (core_state != CORE_BUSY)) begin
+      abandoned <= 1'b0;
+    end else if (!apb_ready) begin
+      abandoned <= 1'b1;
+    end
+  end
+
+  assign access = (core_state == CORE_IDLE) && armed && apb_ready && request_sync;
 
   // Serve the request and hold the response
   always_ff @(posedge clk) begin
@@ -83,7 +117,7 @@ module ugs_cdc (
         end
         CORE_BUSY: begin
           if (access_done) begin
-            if (armed && apb_ready) begin
+            if (apb_ready && !abandoned) begin
               acknowledge <= 1'b1;
               core_state <= CORE_ACKNOWLEDGE;
             end else begin

@@ -32,6 +32,7 @@ module ugs_seq (
 
   output logic       loading,
   output logic       waiting,
+  output logic       corr_active,
   output logic       corr_complete,
   output logic [6:0] corr_users
 );
@@ -171,6 +172,11 @@ module ugs_seq (
       corr_users <= corr_start_users;
     end
   end
+
+  // Report a correlation from the cycle of its launch until its slot is correlated
+  // The correlator's busy flag rises a cycle after the launch and falls a cycle before the slot moves on, so
+  // the slot state closes both gaps: corr_complete and waiting rise in the cycle in which corr_active falls.
+  assign corr_active = corr_launch || (correlating != 2'b00);
 
   assign loading = (slot_state[0] == SLOT_LOADING) || (slot_state[1] == SLOT_LOADING);
   assign waiting = (slot_state[0] == SLOT_CORRELATED) || (slot_state[1] == SLOT_CORRELATED)

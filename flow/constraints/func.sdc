@@ -97,6 +97,21 @@ set apb_reset_pins [get_pins {u_apb_reset.stage*/RESETN u_apb_reset_clk.stage*/R
 set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_pins
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_pins
 
+# Reset copies
+# Each domain's copy of the other domain's reset clears at once, at any time against its clock, and reaches
+# only the first stage of a two-flop ugs_sync on the same clock. The raw reset's path through the clear to that
+# stage is bounded to one core period like the other synchronizer inputs, and has no hold relation.
+set reset_copy_sync [get_pins {u_core_ready_sync.stage1*/D u_apb_ready_sync.stage1*/D}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_copy_sync
+set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_copy_sync
+
+# Core reset seen by the APB side, pclk to clk
+# The APB side's synchronized copy of the core reset returns to the core through a two-flop synchronizer, with
+# the request's bound.
+set core_ready_sync [get_pins {u_cdc.u_core_ready_sync.stage1*/D}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $core_ready_sync
+set_false_path -hold -from [get_clocks pclk] -to $core_ready_sync
+
 # Request synchronizer, pclk to clk
 # The request is a pclk flop sampled by a two-flop synchronizer. Its wire is bounded to one core period,
 # which leaves the second stage a full cycle to resolve. The clocks have no phase relation, so hold is false.

@@ -90,6 +90,13 @@ set request_sync [get_pins {u_cdc.u_request_sync.stage1*/D}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
+# Core reset seen by the APB side, pclk to clk
+# The APB side's copy of the core reset returns to the core through a two-flop synchronizer, bounded like the
+# request.
+set core_ready_sync [get_pins {u_cdc.u_core_ready_sync.stage1*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to $core_ready_sync
+set_false_path -hold -from [get_clocks pclk] -to $core_ready_sync
+
 # Held request fields, pclk to clk
 # They hold for two core cycles after the request is seen, so one shift period bounds them.
 set request_fields [get_cells {u_cdc.access_address[*]* u_cdc.access_write_data[*]* u_cdc.access_write$*}]
