@@ -85,7 +85,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Raw core reset
 # rst_n is asynchronous and reaches only asynchronous clears: both core reset synchronizers and the two
 # stream handshake flops. Its wire is bounded to one core period so that the clear lands within a cycle,
-# and it has no hold relation to either clock.
+# and it has no hold relation to either clock. The copy on pclk feeds only a two-flop ugs_sync, whose first
+# stage takes the clear at any time against pclk. STA does not time through the clear arc, so that path has
+# no constraint of its own; the same holds for the APB reset's copy on clk.
 set core_reset_pins [get_pins {u_core_reset.stage*/RESETN u_core_reset_pclk.stage*/RESETN
   u_loader.s_axis_ch_tready*/RESETN u_out.m_axis_grp_tvalid*/RESETN}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins
@@ -96,14 +98,6 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_pins
 set apb_reset_pins [get_pins {u_apb_reset.stage*/RESETN u_apb_reset_clk.stage*/RESETN u_apb.apb_pready*/RESETN}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_pins
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_pins
-
-# Reset copies
-# Each domain's copy of the other domain's reset clears at once, at any time against its clock, and reaches
-# only the first stage of a two-flop ugs_sync on the same clock. The raw reset's path through the clear to that
-# stage is bounded to one core period like the other synchronizer inputs, and has no hold relation.
-set reset_copy_sync [get_pins {u_core_ready_sync.stage1*/D u_apb_ready_sync.stage1*/D}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_copy_sync
-set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_copy_sync
 
 # Core reset seen by the APB side, pclk to clk
 # The APB side's synchronized copy of the core reset returns to the core through a two-flop synchronizer, with
