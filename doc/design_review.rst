@@ -131,7 +131,7 @@ Bench runs are named by their plusarg.
    * - G3
      - The change was described as leaving every cycle count unchanged at any L. A 64-user set without conflicts at T = 255, on an idle block with an open group stream, has a ``set_latency`` of 17,946 cycles at L = 15 (G = 4, 21 words), 17,926 at L = 1 (G = 8, U = 48, 29 words) and 17,890 at L = 0 (G = 8, U = 56, 31 words). The output unit scans the rank list once for each group and for the unplaced users, 160 scan steps at L = 15 and 100 at L = 0, and the group words add 4 and 8 cycles.
      - minor
-     - None in the RTL. The specification states that the pass cycles, the N cycles of grouping and the set interval do not depend on L. The output time, and with it the latency of a set, depends on L as it already depends on T and the data, with the release 1.0 worst case of N scan steps for each list.
+     - None in the RTL. The specification states that the pass cycles and the N cycles of grouping do not depend on L. The output time, and with it the latency and the interval of a set, depends on L as it already depends on T and the data, and the cycle budget gives the worst case from the scan bound.
      - ``+test=limits`` (L values), ``+test=workload`` (``set_cycles``)
    * - G4
      - L is latched on the grouping unit's start pulse, one cycle after the sequencer launches grouping, while T is taken in the launch cycle of the correlation. The two registers thus draw their boundary one cycle apart. A write that the core performs just before the start completes on APB 20 or more ``clk`` cycles after it and still applies to the set in progress, which the wording copied from ``THRESH`` ("a later write applies to the next set") does not cover.

@@ -300,6 +300,14 @@ Inside the block each reset pin reaches only asynchronous clears: the reset sync
 The SDC bounds that wire to 1,111 ps (``set_max_delay -ignore_clock_latency``) with no hold check.
 Your assertion path therefore needs no timing relation to either clock.
 
+Each pin clears two reset synchronizers, one on each clock.
+The one on the pin's own clock resets that domain.
+The one on the other clock is the other domain's copy of the reset, and a two-flop synchronizer passes it to that domain's logic, which sees it change only at an edge of its own clock.
+The SDC bounds the path from the pin through that clear to the two-flop synchronizer to 1,111 ps as well, again with no hold check.
+The APB side uses its copy of ``rst_n`` to end transfers with ``apb_pslverr`` during a core reset and until the copy rises, at the fourth or fifth ``pclk`` edge after ``rst_n`` rises.
+The core uses its copy of ``presetn`` to take no request during an APB reset and to drop the response of an access that the reset cut short.
+Your driver should therefore start its first access at least five ``pclk`` periods after ``rst_n`` rises, or retry an access that ends with ``apb_pslverr`` (*UGS interface*, section Resets).
+
 The same ``rst_n`` must also reset the channel estimator's end of the channel stream and the precoder's end of the group stream.
 Both partners must restart at a set boundary after the reset.
 The channel stream has no start-of-set mark, so an estimator that kept sending after a core reset would have the rest of its set taken as a new set.

@@ -190,9 +190,12 @@ A set holds 1 to 64 users, numbered 0 to N-1 in the order they arrive.
 For example, if antenna 5 of a user has I = -3 and Q = 17, beat 1 of that user carries 0x11FD in ``tdata[31:16]``.
 
 A sample of -128 in I or Q is taken as -127 and counted in ``SAT_COUNT``.
+Saturated samples are counted in every beat taken, including a partial user that a framing error discards.
+A beat's samples and framing errors are counted when the loader takes it, which can be later than its transfer on the stream.
 
 The block deasserts ``s_axis_ch_tready`` while its two-row write buffer is full or while no set slot is free for a new set.
-With both slots busy this can last until a slot has been grouped.
+The block can take the first beat of the next set before a slot is free, and holds it until one is.
+With both slots busy ``tready`` can then stay low until a slot has been grouped.
 ``tready`` is also low during a core reset and in the first cycle after it.
 
 Framing errors
@@ -205,7 +208,7 @@ Framing errors
    * - Case
      - Outcome
    * - ``tlast`` on a beat other than beat 15 of a user
-     - The partial user is discarded and the set ends with the complete users before it. ``ERRORS.SHORT`` is set. If no complete user remains, the set is dropped and produces no output, uses no sequence number and does not count in ``SET_COUNT``.
+     - The partial user is discarded and the set ends with the complete users before it. ``ERRORS.SHORT`` is set. If no complete user remains, the set is dropped and produces no output, uses no sequence number, does not count in ``SET_COUNT`` and leaves the slot turn unchanged.
    * - Beat 15 of the 64th user without ``tlast``
      - The set is closed at that beat as a 64-user set and ``ERRORS.LONG`` is set. The next beat starts a new set.
 
@@ -276,6 +279,7 @@ Registers
 =========
 
 The APB port has a 12-bit byte address and 32-bit registers.
+Only word-aligned addresses are mapped.
 All configuration and status registers are held in the core domain.
 Every access crosses to it and back and therefore has wait states.
 A transfer completes only after the core has performed it, so accesses take effect in bus order.
@@ -304,7 +308,7 @@ Bits outside the listed fields read as 0, and writes to them are ignored.
    * - 0x00C
      - ``STATUS``
      - RO
-     - [0] loading, [1] correlating, [2] grouping or output busy, [3] the correlation memory holds a complete set, [14:8] N of the set in the correlation memory
+     - [0] loading, [1] correlating, [2] grouping or output busy, [3] the correlation memory holds a complete set, [14:8] N of the last set that finished correlating, 0 after a core reset
    * - 0x010
      - ``ERRORS``
      - RW1C
@@ -342,7 +346,11 @@ Bits outside the listed fields read as 0, and writes to them are ignored.
      - RO
      - bits 63 to 32 of that row
 
-``STATUS[3]`` is set when a set finishes correlating and cleared when the next set starts correlating and by a core reset.
+``STATUS[1]`` is set from the cycle in which a set starts correlating to the cycle in which its correlation ends.
+In the next cycle bit 3 rises and bit 2 is set, and bit 1 falls unless the next set starts correlating in that cycle.
+Bit 3 is cleared when the next set starts correlating and by a core reset.
+With ``HOLD`` at 0, bits 0 to 3 therefore never all read 0 while a set is on its way from loading to its last group word.
+A set that is loaded and held back by ``HOLD`` sets none of them.
 Writes to read-only registers other than ``SAT_COUNT`` are ignored without an error.
 
 A group holds at most L + 1 users, so ``GROUP_LIMIT`` takes the group size minus one.
@@ -388,13 +396,13 @@ The correlation memory holds the last correlated set, and the next set starts to
 You read a complete set as follows:
 
 #. Write 1 to ``CTRL.HOLD``.
-#. Read ``STATUS`` until bit 1 is 0 and bit 3 is 1. A correlation in progress when ``HOLD`` was set runs to its end.
+#. Read ``STATUS`` until bit 1 is 0 and bit 3 is 1. A correlation in progress when ``HOLD`` was set runs to its end. If no set has finished correlating since the core reset and none is correlating, bit 3 stays 0 and there is no set to read.
 #. Take N from ``STATUS[14:8]``.
 #. For each pair a < b < N, write ``CORR_ADDR`` and read ``CORR_DATA``.
 #. Write 0 to ``CTRL.HOLD``.
 
 While ``HOLD`` is set, the block still loads sets until both slots are occupied and still groups and sends the sets already correlated.
-After that ``s_axis_ch_tready`` stays low until ``HOLD`` is cleared.
+After that the block takes at most the first beat of the next set, and ``s_axis_ch_tready`` stays low until ``HOLD`` is cleared.
 The conflict rows of both slots are also stable while ``HOLD`` is set and ``STATUS[1]`` is 0.
 
 Changing the group size
@@ -429,7 +437,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - Normalizer writes and APB reads of the correlation memory
      - The write goes first. An APB read returns the value before or after the write of its row, and the order is free unless ``HOLD`` is used as described above.
    * - A new set and a slot still in use
-     - A slot is free for a new set only after grouping has read the last conflict row of the set in it. The new set waits with ``s_axis_ch_tready`` low until then.
+     - A slot is free for a new set only after the set in it has been grouped and the output has read its last rank entry. The new set waits, with at most its first beat taken, until then.
    * - A ``THRESH`` write during a set
      - A set uses the T held when it starts correlating. A write that completes before that start applies to it, and a later write applies to the next set that starts correlating.
    * - A ``GROUP_LIMIT`` write during a set
@@ -450,16 +458,17 @@ Each may be asserted at any time, alone or together with the other, and its cloc
 
 These lengths are enough for every flop, pipeline and handshake that a reset must clear, for the following reasons.
 
-* Every reset synchronizer, each domain's copy of the other domain's reset and the three port handshake flops are asserted asynchronously, so a reset takes effect at once, whatever its length.
+* Every reset synchronizer and the three port handshake flops are cleared asynchronously by the reset port, so a reset takes effect at once, whatever its length.
 * After the reset port rises, its synchronizer holds the domain in reset for two or three more edges of its own clock. Every other flop is cleared by a single edge, and every pipeline is therefore clear when the domain leaves reset.
-* The other domain's copy of a reset is held for at least two edges of that domain's clock. A ``rst_n`` pulse of 4.4 ns is shorter than one ``pclk`` period, and the APB side still sees it.
-* After a reset of either domain, the core ignores the request line of the crossing until it has seen it low once, so a request left over from before the reset cannot start a transfer.
+* Each domain sees the other domain's reset through a copy that changes only at an edge of its own clock, the second or third edge after the reset port falls and the fourth or fifth edge after it rises. The copy starts in a reset synchronizer on that clock, which is cleared at once and released two edges after the reset port rises, so a ``rst_n`` pulse of 4.4 ns, shorter than one ``pclk`` period, is still seen by the APB side.
+* After a reset of either domain, the core ignores the request line of the crossing until it has seen it low once, so a request left over from before the reset cannot start a transfer. After a core reset it also waits until it has seen the APB side's copy of the core reset low. A request raised between the core reset and the moment the APB side sees it is therefore never served, and that transfer completes with ``apb_pslverr``.
 * Four periods leave margin over the minimum pulse width of the asynchronously cleared flops, and they are the lengths at which the testbench checks the resets.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_ch_tready`` and ``m_axis_grp_tvalid`` are low during a core reset and in the first cycle after it.
 ``apb_pready`` is low while ``presetn`` is low, and an APB access during a core reset completes with ``apb_pslverr``.
-Because the APB domain releases its copy of ``rst_n`` at least one ``pclk`` period after ``rst_n`` rises, the core is always out of reset when an APB access first reaches it.
+An access whose setup phase begins before the APB side's copy of ``rst_n`` rises, at the fourth or fifth ``pclk`` edge after ``rst_n`` rises, completes in the same way, with ``apb_pslverr`` and no effect.
+Every access whose setup phase begins five ``pclk`` periods or more after ``rst_n`` rises is served, and the core is then out of reset.
 
 Core reset alone
 ----------------
@@ -469,8 +478,9 @@ The set slots become free, and any set being loaded, correlated, grouped or sent
 The registers take their reset values, the set sequence number returns to 0 and ``STATUS[3]`` is cleared.
 ``GROUP_LIMIT`` returns to 15 with ``THRESH`` and the other registers, so software that uses another group size must write it again after every core reset.
 The memory contents are not cleared.
+Until a set starts correlating, the windows read the memories as the reset left them.
 The APB domain keeps running, and answers accesses during the core reset as listed under Registers.
-An access in flight when the reset is asserted either completes in the same way or, if the core's acknowledge was already in the synchronizer, completes normally, and a read then returns correct data.
+An access in flight when the reset is asserted either completes in the same way or, if the core's acknowledge reaches the APB side before its copy of the reset falls, completes normally, and a read then returns correct data.
 The held data on both sides of the crossing has no reset and loads only for a new transfer.
 That data is therefore stable when the core reset is asserted.
 A write in flight leaves no lasting effect, because the core reset restores the reset value.
@@ -486,7 +496,8 @@ APB reset alone
 ``presetn`` returns the APB domain to its reset state.
 A transfer in flight is aborted, and a write in flight may or may not have taken effect.
 All configuration, including ``THRESH`` and ``GROUP_LIMIT``, is held in the core domain and survives, and both streams continue undisturbed.
-After ``presetn`` is released, the first transfer waits until the crossing has finished the handshake left from before the reset and then completes normally.
+An access that the core has already started is finished in the core, and its response is dropped.
+While the core's copy of ``presetn`` is low it takes no new request, and after ``presetn`` is released the first transfer waits until the core has finished that access and then completes normally.
 
 Both resets together
 --------------------

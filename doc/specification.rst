@@ -14,7 +14,7 @@ The block correlates all pairs of users, ranks the users by their proportional-f
 Two sets are held at once, and one set loads while the other is processed.
 A 64-user set is processed in fewer than 17,500 cycles of the 900 MHz core clock.
 
-The block is built on ASAP7 as one flat level, ``ugs``, with about 52,000 standard cells and seven SRAM macros.
+The block is built on ASAP7 as one flat level, ``ugs``, with about 69,000 standard cells and seven SRAM macros.
 The ports, stream formats, registers and the outcomes of collisions and resets are specified in *UGS interface*.
 This document describes release 1.1 of ``ugs``.
 Release 1.1 adds the group size limit L, and at L = 15 the group lists are those of release 1.0, bit for bit, with the same cycle counts.
@@ -102,9 +102,7 @@ The datapath from fetch to normalizer, with the channel and correlation memories
 The estimates come from the requirements.
 The estimate of 52,000 cells corresponds to about 6,100 um² of cell area.
 
-The synthesized netlist of the release 1.0 RTL holds 69,325 cells and 9,052 um² (run place-4 in runs/), which is the planned size from here on.
-The first synthesis counted 78,508 cells; trimming the normalizer brought it to the present count.
-By unit the count is 11,670 cells for the register file, 23,440 for the lanes, 10,446 for the normalizer, 9,962 for ranking and 13,807 for the rest.
+By unit, synthesis of the release 1.0 RTL (run place-4) counts 11,670 cells for the register file, 23,440 for the lanes, 10,446 for the normalizer, 9,962 for ranking and 13,807 for the rest.
 The normalizer and ranking are furthest over their estimates, because the norm store (64 x 15 bits) and the sorted list (64 entries of metric and index for each slot) are flops.
 The lane count stays 8 all the same, since no other admissible count meets its cycle target.
 
@@ -125,15 +123,17 @@ Sets use the slots alternately, 0, 1, 0, 1, and each slot steps through the stat
    * - State
      - Meaning and exit
    * - free
-     - Holds no set. It becomes loading when the first beat of a set arrives and this slot is next in turn.
+     - Holds no set. When this slot is next in turn, it becomes loading (and ``STATUS[0]`` rises) once the loader takes the first beat of a set. That beat can have been taken from the stream earlier and held in the loader's input register until the slot was free.
    * - loading
      - The loader writes the set. It becomes loaded after the set's last beat has been written.
    * - loaded
      - Waits for the correlator. It becomes correlating when the correlator is idle, the previous set has started, and ``CTRL.HOLD`` is 0.
    * - correlating
-     - The pass table runs on this slot. It becomes grouping when the last conflict update of the set has been accepted.
+     - The pass table runs on this slot. It becomes correlated when the last conflict update of the set has been accepted.
+   * - correlated
+     - Waits for the grouping unit. It becomes grouping when that unit is idle and this slot is next in turn.
    * - grouping
-     - The grouping unit reads the conflict rows in rank order. It becomes free after the read of the last conflict row.
+     - The grouping unit reads the conflict rows in rank order, and the output unit then scans the set's rank list. It becomes free when the output unit has read the set's last rank entry, which is after the read of the last conflict row.
 
 The threshold ``T`` is latched when a set starts correlating and travels with the set through the lanes and the normalizer.
 A write to ``THRESH`` during a set therefore applies to the next set to start.
@@ -211,49 +211,63 @@ Cycle budget
 ------------
 
 A 64-user set takes 4 norm passes and 64 x 4 shared passes, 260 passes or 16,640 cycles.
-The correlator is busy for about 20 more cycles while the last pass drains through the lanes and the normalizer, and the next set then starts.
-The grouping (64 cycles) and the output (about 25 words) of a set run under the passes of the next set.
-In a sustained run with both streams unthrottled, the interval between successive set completions (the last group word of each set) is therefore about 16,660 cycles, which leaves about 840 cycles (4.8%) against the 17,500-cycle target.
+The grouping (64 cycles) and the output of a set run under the passes of the next set.
 
-Because the requirement pairs the 17,500 cycles with double buffering, the target bounds this interval (the testbench figure ``set_cycles``) and not the latency of one set.
-For an idle block, the time from a set's first beat to its last group word adds about 1,024 cycles of loading, about 17,770 cycles for a 64-user set.
+The output unit scans the rank list from its start once for each non-empty group and once for the unplaced users, one user a cycle, and each scan ends at the last user of its list.
+A 64-user set needs at least 100 scan steps (eight single-user groups and 56 unplaced users, 1 + 2 + ... + 8 + 64) and at most 540 (nine lists that end at ranks 55 to 63).
+For example, a 64-user set without conflicts needs 16 + 32 + 48 + 64 = 160 scan steps at L = 15 (four groups of 16) and 100 at L = 0.
+T, L and the channel data change the scan, but not the pass cycles or the N cycles of grouping.
+
+In a sustained run with both streams open, the interval between the completions of two successive sets (the last group word of each) is the pass cycles of the second set, plus a turnaround between the two sets, plus the difference between their output scans.
+The turnaround, in which the last pass drains through the lanes and the normalizer and the next set starts, is about 35 cycles.
+It grows to about 60 cycles at 8 lanes when every lane of the last pass flags a conflict, because a set is correlated only once its conflict updates have been accepted.
+Two scans differ by at most 540 - 100 = 440 cycles, so the interval exceeds the pass cycles by up to about 500 cycles.
+The worst case is a set of 540 scan steps behind one of 100.
+An example at T = 16 and equal PF metrics alternates a set of 64 alike users with one whose users 0 to 7 conflict with each other, users 8 to 55 conflict with each of 0 to 7, and user 56 + g (g = 0 to 7) conflicts with users 0 to g - 1 but not with g to 7.
+Its group g then holds users g and 56 + g, and 48 users are unplaced.
+At 8 lanes the worst-case interval is about 17,140 cycles, which leaves about 360 cycles (2%) against the 17,500-cycle target.
+The interval is specified for 64-user sets only.
+
+Because the requirement pairs the 17,500 cycles with double buffering, the target bounds this interval (the testbench figure ``set_cycles``, the largest interval of its run) and not the latency of one set.
+On the testbench's workload of random clustered sets ``set_cycles`` is 16,914 (run bench-1).
+For an idle block, the time from a set's first beat to its last group word adds about 1,024 cycles of loading and the set's own grouping and output scan.
+It is about 17,900 to 18,350 cycles for a 64-user set at 8 lanes, from the fewest to the most scan steps.
 The testbench reports it as ``set_latency``, and it has no target.
 
-The group limit L does not change the pass cycles, the N cycles of grouping or the set interval.
-It does change the time of the output unit, and with it the latency of a set, in the same way as T and the channel data already do.
-The output unit scans the rank list from its start once for each non-empty group and once for the unplaced users, and each scan ends at the last user of its list.
-For example, a 64-user set without conflicts needs 16 + 32 + 48 + 64 = 160 scan steps at L = 15 (four groups of 16) and 1 + 2 + ... + 8 + 64 = 100 at L = 0 (eight groups of one and 56 unplaced users).
-The worst case is the same as in release 1.0, at most N scan steps for each list.
-
 The target scales as 17,500 x 8 / LANES.
+The worst-case interval below adds 440 cycles and the turnaround to the pass cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Passes
-     - Cycles
+     - Pass cycles
+     - Worst-case interval
      - Target
      - Met
    * - 6
      - 390
      - 24,960
+     - about 25,440
      - 23,333
      - no
    * - 7
      - 325
      - 20,800
+     - about 21,290
      - 20,000
      - no
    * - 8
      - 260
      - 16,640
+     - about 17,140
      - 17,500
      - yes
 
 At 6 and 7 lanes the ceiling ceil(32 / LANES) leaves lanes idle in the last pass of each user, and the cycle count falls more slowly than the target rises.
-The testbench confirms it (run lanes-1): ``set_cycles`` is 25,229 at 6 lanes and 21,070 at 7, with every functional test passing, against 16,914 at 8 lanes (run bench-1).
-Note that ``set_cycles`` is the largest interval of the run, while the intervals average about 16,670 cycles at 8 lanes, because each set's interval varies by about 250 cycles with the data.
+Fewer lanes of the last pass can flag a conflict there, so the turnaround stays below about 50 cycles.
+Every functional test of the testbench passes at 6 and 7 lanes, where its workload gives ``set_cycles`` of 25,229 and 21,070 (run lanes-1).
 Lane counts of 9 and 10 cannot be fed by the register file (see below).
 LANES therefore stays at 8.
 A first synthesis whose size is nearer another admissible value does not change this, because no other value meets its target.
@@ -410,19 +424,19 @@ The memory is single-ported, and fetch reads have priority over loader writes.
 Correlation memory
 ------------------
 
-Each (shared s, pass p, lane l) of the pass table has a fixed value slot ``v = (63 - s) x 32 + 8p + l`` (0 to 2,047).
+Each pair has a fixed value slot v (0 to 2,047), given by its shared user s and the partner's distance k from s (defined below).
+It is ``v = (63 - s) x 32 + k - 1`` for s < 32 and ``v = (63 - s) x 32 + k`` for s ≥ 32, which at 8 lanes is ``(63 - s) x 32 + 8p + l`` for pass p and lane l.
 Bit 10 of v selects the macro, bits 9 to 2 the row, and bits 1 to 0 the field, which occupies bits [16f+15:16f] of the row.
 Macro ``u_corr_mem0`` thus holds the passes of shared users 63 to 32 and ``u_corr_mem1`` those of 31 to 0.
-Each pass writes its two rows whole.
-Invalid lanes and the norm lane (s ≥ 32, p = 0, l = 0) are written as 0, and so are the rows of skipped passes.
+At 8 lanes each pass writes its two rows whole.
+Invalid lanes and the norm slot (s ≥ 32, k = 0) are written as 0, and so are the rows of skipped passes.
 After a set has finished, every row belongs to that set.
 
 A pair (a, b) with a ≠ b is found from ``d = (b - a) mod 64``.
 If a < 32 and 1 ≤ d ≤ 32, or a ≥ 32 and 1 ≤ d ≤ 31, then s = a and k = d.
 Otherwise s = b and ``k = (a - b) mod 64``.
-For s < 32, p = (k - 1) div 8 and l = (k - 1) mod 8.
-For s ≥ 32, p = k div 8 and l = k mod 8.
-For example, pair (3, 40) gives s = 40, k = 27, p = 3 and l = 3, which is v = 763 (macro 0, row 190, field 3).
+The pass and lane follow from k, with p = (k - 1) div LANES and l = (k - 1) mod LANES for s < 32, and p = k div LANES and l = k mod LANES for s ≥ 32.
+For example, pair (3, 40) gives s = 40 and k = 27, which is v = 763 (macro 0, row 190, field 3), computed at 8 lanes in pass 3, lane 3.
 
 Normalizer writes have priority over APB reads.
 
@@ -491,13 +505,25 @@ The held data registers on both sides have no reset and load only when a new tra
 Each reset port drives a reset synchronizer of its own clock (``ugs_reset_sync``), which asserts asynchronously and releases through two flops.
 Every other flop takes a synchronous, active-high reset from that synchronizer.
 It can then map to an ASAP7 scan flop, which has no reset pin.
-Each domain also keeps a copy of the other domain's reset, asserted asynchronously and released by two flops of its own clock.
 
 Three flops are the exception.
 ``s_axis_ch_tready``, ``m_axis_grp_tvalid`` and ``apb_pready`` are cleared asynchronously by the raw reset port of their domain.
 A synchronous reset would leave them asserted for up to a cycle after the reset is asserted, or for the whole reset if the clock is stopped, so a port could accept a transfer into logic that is in reset.
 They are scanned through a multiplexer ahead of D.
 The synchronizers have no reset.
+
+Each domain also keeps a copy of the other domain's reset, which its logic reads like any other synchronized input.
+The reset port clears a reset synchronizer on the other clock at once, which releases two edges after the port rises, and a two-flop synchronizer on the same clock passes its output on (``u_core_ready_sync`` on ``pclk``, ``u_apb_ready_sync`` on ``clk``).
+The other domain's logic therefore sees the copy change only at an edge of its own clock, at the second or third edge after the port falls and at the fourth or fifth edge after it rises.
+A pulse shorter than a period of the other clock is still seen, because the reset synchronizer holds the copy low until two edges after the release.
+
+The APB side ends a transfer with ``apb_pslverr`` while its copy of the core reset is low, and also when the copy has been low at any time since the transfer's setup phase.
+The core arms for a request only after it has seen the request line low, so a request left high by a transfer that a reset cut short is not served.
+After a core reset it arms only once it has also seen the APB side's copy of the core reset low, through one more synchronizer on ``clk`` (``u_cdc.u_core_ready_sync``).
+A request raised between the core reset and the moment the APB side sees it is therefore never served, and that transfer fails on the APB side.
+While the core's copy of the APB reset is low, the core takes no new request.
+An access that it had already started is finished, its acknowledge is dropped, and a new request is served after it.
+
 The effect of each reset at the ports and its minimum length are given in *UGS interface*, section Resets.
 
 Clock gates are ``ICGx1`` cells behind ``ugs_clock_gate``, with the test enable on ``scan_en``.
@@ -552,8 +578,27 @@ The clock names are ``clk`` and ``pclk`` in both modes.
 In ``shift``, ``scan_en`` is left free under its 4 ns budget rather than set to 1.
 This keeps its net to the scan flops and clock gates timed, and keeps the gated flops clocked in the timer, because OpenSTA passes no clock edge through an ASAP7 clock gate whose test enable is held at 1.
 
-The flow times ``shift`` after ``func`` at the tree and at global route, at SS and FF, each mode in a session of its own (``flow/scripts/shift_hold.tcl``), and repairs its hold with the same 10 ps margin as ``func``.
-Shift is also reported on the extracted routed layout ahead of the ECO, which repairs ``func`` alone.
+The flow times ``shift`` after ``func`` at the tree and at global route, at SS and FF, each mode in a session of its own (``flow/scripts/shift_hold.tcl``).
+Hold is repaired with these margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``func``
+     - ``shift``
+   * - After the tree (``cts.tcl``, ``shift_hold.tcl``)
+     - 10 ps
+     - 10 ps
+   * - Global route (``global_route.tcl``, ``shift_hold.tcl``)
+     - 20 ps
+     - 10 ps
+   * - Extracted routed layout (``eco.tcl``)
+     - 0 ps
+     - not repaired, reported only
+
+The shift margin is ``SHIFT_HOLD_MARGIN`` in the Makefile.
+The release 1.1 ECO (``eco/eco.mk``) runs ``eco.tcl`` in both modes on its extracted layout, and repairs ``func`` hold with no margin and ``shift`` hold with 10 ps.
 
 Floorplan
 =========
