@@ -226,6 +226,7 @@ The worst case is a set of 540 scan steps behind one of 100.
 An example at T = 16 and equal PF metrics alternates a set of 64 alike users with one whose users 0 to 7 conflict with each other, users 8 to 55 conflict with each of 0 to 7, and user 56 + g (g = 0 to 7) conflicts with users 0 to g - 1 but not with g to 7.
 Its group g then holds users g and 56 + g, and 48 users are unplaced.
 At 8 lanes the worst-case interval is about 17,140 cycles, which leaves about 360 cycles (2%) against the 17,500-cycle target.
+``tests/budget/run.sh`` runs this example at 6, 7 and 8 lanes and measures 25,441, 21,288 and 17,141 cycles (run budget-1).
 The interval is specified for 64-user sets only.
 
 Because the requirement pairs the 17,500 cycles with double buffering, the target bounds this interval (the testbench figure ``set_cycles``, the largest interval of its run) and not the latency of one set.

@@ -30,8 +30,8 @@ views and are estimates.
 | APB clock | 100 MHz, asynchronous | met in both modes; every crossing listed and passed | route-5 |
 | Clock tree | port registers within 5% of the period of the mean arrival | port registers at most +29.9 ps (SS) and +20.7 ps (FF) from the mean (window 55.6), clk spread 70.4 ps at SS | route-5, `make check-final` |
 | Clock slew | 60 ps at TT on every register clock pin | worst 32.2 ps of 8,722 pins (route-4: 104.29 ps on one pin) | route-5 |
-| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 on the bench workload, about 17,140 in the worst case (2% margin) | bench-1, route-5 sign-off, cycle budget in `doc/specification.rst` |
-| Lane count | 6 to 10 lanes, cycles scaling as 17,500 x 8 / LANES | 6 to 8 built, 9 and 10 not built (the register file cannot feed them). Worst-case `set_cycles` about 25,440 at 6 lanes against 23,333 and about 21,290 at 7 against 20,000, both missed | cycle budget in `doc/specification.rst`, lanes-1 |
+| Throughput | 64-user set within 17,500 cycles | `set_cycles` 16,914 on the bench workload, about 17,140 in the worst case (2% margin) | bench-1, route-5 sign-off, budget-1 |
+| Lane count | 6 to 10 lanes, cycles scaling as 17,500 x 8 / LANES | 6 to 8 built, 9 and 10 not built (the register file cannot feed them). Worst-case `set_cycles` about 25,440 at 6 lanes against 23,333 and about 21,290 at 7 against 20,000, both missed | budget-1, lanes-1 |
 | Size | 104,000 cells at most (planned 52,000) | 69,022 synthesized (sign-off's count), 74,990 placed logic cells, cell area 10,418 um2 | route-5 |
 | Outline | aspect at most 1.2, 53% starting utilization, die at most 32,500 um2 | core 160.7 x 192.2 um (aspect 1.196, 52.97%), die 165.0 x 196.6 um (32,437.1 um2) | route-5 |
 | Keep-out | 20 x 20 um at the northeast corner, nothing below M5 | no cells, no M1-M4 wiring or grid; the abstract leaves it open on M1-M4 for the chip's thermal monitor | route-5, `make check-final` |
