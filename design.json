@@ -77,7 +77,8 @@
       "+test=review",
       "+test=limit",
       "+test=limit_regs",
-      "+test=limit_timing"
+      "+test=limit_timing",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,8 @@ check model python3 model/ugs_model.py --selftest
 check lint make lint
 check xcheck tests/xcheck/run.sh
 check xcheck-selftest tests/xcheck/run.sh --selftest
+check reset-split tests/reset_split/run.sh
+check reset-split-selftest tests/reset_split/run.sh --selftest
 check function signoff run signoff/ugs.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff -j 4
 
 # Judge the placed design

@@ -97,15 +97,29 @@ module ugs_tb #(
   end
 
   // Drive the APB clock, offset so that its edges drift against clk
+  // A run can lock pclk to exactly nine clk periods. The next rising pclk edge is then moved to a third of a clk
+  // period after a rising clk edge, and the two clocks keep that phase, away from each other's edges.
+  bit pclk_lock = 1'b0;
+
   initial begin : apb_clock
+    real high;
+    bit locked;
+    locked = 1'b0;
     #(3.217);
     forever begin
+      if (pclk_lock && !locked) begin
+        pclk_period_ns = 9.0 * period_ns;
+        @(posedge clk);
+        #(0.3 * period_ns);
+        locked = 1'b1;
+      end
+      high = $floor(pclk_period_ns * 500.0) / 1000.0;
       if (pclk_run) begin
         pclk = 1'b1;
       end
-      #(pclk_period_ns / 2.0);
+      #(high);
       pclk = 1'b0;
-      #(pclk_period_ns / 2.0);
+      #(pclk_period_ns - high);
     end
   end
 
@@ -1757,24 +1771,28 @@ module ugs_tb #(
   endtask
 
   // Pulse a minimum-length reset from a process of its own, a number of clock edges after the next falling pclk edge
-  // This stands in for a fork beside an APB transfer, which the C++ build of a large process can fail on.
+  // This stands in for a fork beside an APB transfer, which the C++ build of a large process can fail on. A core
+  // reset counts clk edges, and an APB reset counts pclk edges unless told to count clk edges.
   event reset_pulse_start;
   bit reset_pulse_core = 1'b0;
+  bit reset_pulse_on_clk = 1'b0;
   bit reset_pulse_busy = 1'b0;
   int reset_pulse_edges = 0;
   real reset_pulse_delay_ns = 0.0;
 
   always @(reset_pulse_start) begin : reset_pulser
     @(negedge pclk);
-    if (reset_pulse_core) begin
+    if (reset_pulse_core || reset_pulse_on_clk) begin
       repeat (reset_pulse_edges) @(posedge clk);
-      #(reset_pulse_delay_ns);
+    end else begin
+      repeat (reset_pulse_edges) @(posedge pclk);
+    end
+    #(reset_pulse_delay_ns);
+    if (reset_pulse_core) begin
       rst_n = 1'b0;
       #(4.0 * period_ns);
       rst_n = 1'b1;
     end else begin
-      repeat (reset_pulse_edges) @(posedge pclk);
-      #(reset_pulse_delay_ns);
       presetn = 1'b0;
       #(4.0 * pclk_period_ns);
       presetn = 1'b1;
@@ -1782,8 +1800,9 @@ module ugs_tb #(
     reset_pulse_busy = 1'b0;
   end
 
-  task automatic start_reset_pulse(input bit core, input int edges, input real delay_ns);
+  task automatic start_reset_pulse(input bit core, input int edges, input real delay_ns, input bit on_clk = 1'b0);
     reset_pulse_core = core;
+    reset_pulse_on_clk = on_clk;
     reset_pulse_edges = edges;
     reset_pulse_delay_ns = delay_ns;
     reset_pulse_busy = 1'b1;
@@ -2073,12 +2092,273 @@ module ugs_tb #(
     end
   endtask
 
-  // Run the limit tests in processes of their own
+  // APB reset during a CORR_DATA read that waits for the correlation memory
+  // Sets of 1 to 12 users streamed back to back keep the normalizer writing the memory in most cycles, and its
+  // writes go ahead of the read. The reset is swept over clk cycles 25 to 60 of the read, three times with sets
+  // of other sizes, and the ID read after it must complete normally. A failed read is followed by one more APB
+  // reset to recover the port, and the sweep stops at the third.
+  task automatic test_reset_wait();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit met;
+    int smallest[3];
+    int largest[3];
+    int trials;
+    int waiting;
+    int failed;
+    smallest = '{1, 1, 8};
+    largest = '{12, 4, 12};
+    channel_gap_pct = 0;
+    group_ready_pct = 100;
+    apb_write(ADDR_CORR_ADDR, 32'h0000_0102);
+    quiet_sets = 1'b1;
+    failed = 0;
+    for (int pass = 0; pass < 3 && failed < 3; pass++) begin
+      trials = 0;
+      waiting = 0;
+      for (int offset = 25; offset <= 60 && failed < 3; offset++) begin
+        // Keep about two sets queued on the channel stream
+        while (channel_queue.size() < 16 * 2 * largest[pass]) begin
+          queue_set(new_clustered(int'($urandom_range(largest[pass], smallest[pass])), THRESH_RESET,
+                                  $sformatf("set of %0d to %0d users under CORR_DATA reads", smallest[pass],
+                                            largest[pass])));
+        end
+
+        // Start the read and the reset from the same falling pclk edge
+        @(posedge pclk);
+        start_reset_pulse(1'b0, offset, (0.1 + $urandom_range(800) / 1000.0) * period_ns, 1'b1);
+        apb_transfer(1'b0, ADDR_CORR_DATA, '0, data, error, aborted);
+        met = aborted;
+        if (!met && (error || data[31:16] !== '0)) begin
+          fail($sformatf("CORR_DATA read ahead of an APB reset at cycle %0d: %08h, pslverr %0d", offset, data, error));
+        end
+        wait (!reset_pulse_busy);
+        trials++;
+        if (met) begin
+          waiting++;
+        end
+
+        // Read ID from the first cycle after the reset
+        apb_transfer(1'b0, ADDR_ID, '0, data, error, aborted);
+        if (aborted || error || data !== ID_VALUE) begin
+          failed++;
+          fail($sformatf("ID read after an APB reset at cycle %0d of a CORR_DATA read (%0s): %08h, pslverr %0d",
+                         offset, met ? "still waiting" : "already done", data, error));
+          apb_reset(pclk_period_ns * 4.0);
+        end
+      end
+      $display("  sets of %0d to %0d users: %0d APB resets, %0d met the read waiting, %0d ID reads failed so far",
+               smallest[pass], largest[pass], trials, waiting, failed);
+      if (waiting < trials / 2) begin
+        fail($sformatf("only %0d of %0d APB resets met a CORR_DATA read that was still waiting", waiting, trials));
+      end
+    end
+    quiet_sets = 1'b0;
+    wait_idle(40000, "sets under CORR_DATA reads");
+    apb_expect(ADDR_SET_COUNT, 32'(sets_since_reset), 32'h0000_FFFF, "SET_COUNT after the CORR_DATA reads");
+  endtask
+
+  // STATUS in every clk cycle across the start and the end of a correlation
+
+  // Read STATUS with the setup phase on the falling pclk edge at which pcycle reaches a given count
+  // The read is started from the rising edge ahead of that one, so that it never starts right behind the last one.
+  // The offset returned counts clk cycles from the set's first beat to the setup phase.
+  task automatic status_read_on(input longint count, input user_set s, output int reached, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    reached = -1;
+    data = '0;
+    if ($realtime != apb_end_time) begin
+      @(negedge pclk);
+    end
+    if (pcycle >= count) begin
+      fail($sformatf("STATUS read for pclk edge %0d started at edge %0d", count, pcycle));
+      return;
+    end
+    while (pcycle < count - 1) begin
+      @(negedge pclk);
+    end
+    reached = int'(cycle - s.first_cycle) + 9;
+    @(posedge pclk);
+    apb_transfer(1'b0, ADDR_STATUS, '0, data, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("STATUS read at offset %0d: pslverr %0d, aborted %0d", reached, error, aborted));
+    end
+  endtask
+
+  // Judge the reads of one window in the order of their offsets
+  // Across the start, bits 3 to 0 are never all 0 and bit 1 stays set once it has risen. Across the end, bit 1 or
+  // bit 2 is set in every read and bit 3 is set in every read without bit 1. Each window must see bit 1 change.
+  function automatic void judge_status(ref logic [31:0] seen[int], input int first, input int last, input bit at_end);
+    bit risen;
+    bit fallen;
+    int change;
+    risen = 1'b0;
+    fallen = 1'b0;
+    change = -1;
+    for (int offset = first; offset <= last; offset++) begin
+      logic [31:0] data;
+      string where;
+      if (!seen.exists(offset)) begin
+        fail($sformatf("no STATUS read at offset %0d", offset));
+        continue;
+      end
+      data = seen[offset];
+      where = $sformatf("STATUS read at offset %0d returned %08h", offset, data);
+      if (!at_end) begin
+        if (data[3:0] == 4'h0) begin
+          fail({where, ": bits 3 to 0 all 0 between loading and correlating"});
+        end
+        if (risen && !data[1]) begin
+          fail({where, ": bit 1 fell after the correlation started"});
+        end
+        if (data[1] && !risen) begin
+          risen = 1'b1;
+          change = offset;
+        end
+      end else begin
+        if (!data[1] && !data[2]) begin
+          fail({where, ": neither correlating nor grouping before the frame"});
+        end
+        if (!data[1] && !data[3]) begin
+          fail({where, ": the correlation ended without bit 3"});
+        end
+        if (fallen && data[1]) begin
+          fail({where, ": bit 1 rose again after the correlation ended"});
+        end
+        if (!data[1] && !fallen) begin
+          fallen = 1'b1;
+          change = offset;
+        end
+      end
+    end
+    if (change < 0 || change == first) begin
+      fail($sformatf("STATUS[1] did not change between offsets %0d and %0d", first, last));
+    end else if (at_end) begin
+      $display("  STATUS[1] clear in reads from offset %0d: %08h, then %08h", change, seen[change-1], seen[change]);
+    end else begin
+      $display("  STATUS[1] set in reads from offset %0d: %08h, then %08h", change, seen[change-1], seen[change]);
+    end
+  endfunction
+
+  task automatic test_status();
+    user_set s;
+    logic [31:0] data;
+    logic [31:0] seen[int];
+    longint queued;
+    longint reference;
+    longint latency;
+    int lead;
+    int load_end;
+    int word_at;
+    int length;
+    int runs;
+    int window;
+    int start_first;
+    int end_first;
+    int end_last;
+    int edges;
+    int delay;
+    int reached;
+    int targets[5];
+
+    s = new_clustered(20, THRESH_RESET, "20-user set under STATUS reads");
+    pclk_lock = 1'b1;
+    repeat (4) @(negedge pclk);
+    $display("  pclk locked at %0.3f ns, nine clk periods", pclk_period_ns);
+
+    // Time one STATUS read in pclk cycles, from its setup phase to the edge after pready
+    @(negedge pclk);
+    reference = pcycle;
+    apb_read(ADDR_STATUS, data);
+    length = int'(pcycle - reference) - 1;
+
+    // Start each run from a core reset
+    // STATUS[3] is then 0 when the set starts correlating, and only bit 1 can cover that cycle.
+    pulse_core_reset(period_ns * 4.0, 0);
+    repeat (8) @(negedge pclk);
+
+    // Run the set once without reads: first beat, last beat and first group word
+    @(negedge pclk);
+    @(posedge clk);
+    #(0.2 * period_ns);
+    queue_set(s);
+    queued = cycle;
+    while (s.first_cycle < 0) begin
+      @(negedge clk);
+    end
+    lead = int'(s.first_cycle - queued);
+    // Sample at the rising edge, where the stream processes have settled
+    while (channel_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    load_end = int'(cycle - s.first_cycle);
+    while (!m_axis_grp_tvalid) begin
+      @(posedge clk);
+    end
+    word_at = int'(cycle - s.first_cycle);
+    wait_idle(20000, "20-user set, timed");
+    latency = s.done_cycle - s.first_cycle;
+    $display("  STATUS read of %0d pclk cycles; offsets from the first beat: last beat %0d, first group word %0d",
+             length, load_end, word_at);
+
+    // Put two reads across the start and three across the end in every run, each ending before the next starts
+    // Moving the set one cycle against pclk from run to run then reads every cycle of both windows once. Only reads
+    // that end before the last group word are judged at the end, since the core performs a read before it ends.
+    runs = 9 * (length + 1);
+    window = 2 * runs;
+    start_first = load_end - runs;
+    end_first = start_first + 9 * ((word_at - window - start_first + 8) / 9);
+    end_last = end_first + 3 * runs - 1;
+    if (end_last + 9 * length >= latency) begin
+      end_last = int'(latency) - 9 * length - 1;
+    end
+    $display("  %0d runs, STATUS read at offsets %0d to %0d and %0d to %0d", runs, start_first,
+             start_first + window - 1, end_first, end_last);
+    quiet_sets = 1'b1;
+    for (int r = 0; r < runs; r++) begin
+      targets = '{start_first + r, start_first + r + runs, end_first + r, end_first + r + runs,
+                  end_first + r + 2 * runs};
+      edges = (targets[0] + lead + 1 + 8) / 9;
+      delay = 9 * edges - 1 - lead - targets[0];
+      pulse_core_reset(period_ns * 4.0, 0);
+      repeat (8) @(negedge pclk);
+      @(negedge pclk);
+      reference = pcycle;
+      repeat (delay + 1) @(posedge clk);
+      #(0.2 * period_ns);
+      queue_set(s);
+      while (s.first_cycle < 0) begin
+        @(negedge clk);
+      end
+      foreach (targets[k]) begin
+        status_read_on(reference + edges + (targets[k] - targets[0]) / 9, s, reached, data);
+        if (reached != targets[k]) begin
+          fail($sformatf("STATUS read aimed at offset %0d reached %0d", targets[k], reached));
+        end
+        seen[reached] = data;
+      end
+      wait_idle(20000, "20-user set under STATUS reads");
+      if (s.done_cycle - s.first_cycle != latency) begin
+        fail($sformatf("run %0d: last group word at offset %0d, not %0d", r, s.done_cycle - s.first_cycle, latency));
+      end
+    end
+    quiet_sets = 1'b0;
+
+    judge_status(seen, start_first, start_first + window - 1, 1'b0);
+    judge_status(seen, end_first, end_last, 1'b1);
+    apb_expect(ADDR_SET_COUNT, 32'(sets_since_reset), 32'h0000_FFFF, "SET_COUNT after the STATUS runs");
+  endtask
+
+  // Run the larger tests in processes of their own
   // Each call of a task is inlined into the process that makes it, and the C++ compile time of one process grows
   // much faster than its size.
   bit run_limit = 1'b0;
   bit run_limit_regs = 1'b0;
   bit run_limit_timing = 1'b0;
+  bit run_reset_wait = 1'b0;
+  bit run_status = 1'b0;
   bit own_process_done = 1'b0;
 
   initial begin : limit_process
@@ -2099,6 +2379,18 @@ module ugs_tb #(
     own_process_done = 1'b1;
   end
 
+  initial begin : reset_wait_process
+    wait (run_reset_wait);
+    test_reset_wait();
+    own_process_done = 1'b1;
+  end
+
+  initial begin : status_process
+    wait (run_status);
+    test_status();
+    own_process_done = 1'b1;
+  end
+
   // Run the selected test under a watchdog
   initial begin : main
     int seed;
@@ -2114,6 +2406,7 @@ module ugs_tb #(
       "resets": limit_us = 500.0;
       "limit": limit_us = 600.0;
       "limit_timing": limit_us = 500.0;
+      "status": limit_us = 500.0;
       default: limit_us = 300.0;
     endcase
     $display("%s: clk %0.3f ns, pclk %0.1f ns", test_name, period_ns, pclk_period_ns);
@@ -2133,7 +2426,11 @@ module ugs_tb #(
       "backpressure": test_backpressure();
       "framing": test_framing();
       "apb": test_apb();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        run_reset_wait = 1'b1;
+        wait (own_process_done);
+      end
       "review": test_review();
       "limit": begin
         run_limit = 1'b1;
@@ -2145,6 +2442,10 @@ module ugs_tb #(
       end
       "limit_timing": begin
         run_limit_timing = 1'b1;
+        wait (own_process_done);
+      end
+      "status": begin
+        run_status = 1'b1;
         wait (own_process_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
