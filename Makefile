@@ -330,4 +330,3 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
-include eco/eco.mk
