@@ -29,7 +29,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SCRIPTS := flow/scripts
 KIT_SETTINGS = $(FLOW_HOME) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIB_FILES) $(SS_LIB_FILES) $(DONT_USE_CELLS)
 
-.PHONY: all synth floorplan pdn place cts grt route eco fill final gds views tree-report check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint lanes lanes-selftest ci runs-picture runs-routed-picture runs-unit-picture runs-eco-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route route-again eco fill final gds views tree-report check-final check-final-selftest signoff check-floorplan check-floorplan-selftest early lint lanes lanes-selftest ci runs-picture runs-routed-picture runs-unit-picture runs-eco-picture clean FORCE
 all: place
 
 # Synthesis
@@ -112,6 +112,13 @@ $(STAMPS)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	  $(KIT_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER)
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS_DIR)/5_2_route.log $(SCRIPTS)/detail_route.tcl > /dev/null
+
+# In-place detailed route of the routed layout with nothing changed, for the router's in-place ECO fault
+ROUTE_AGAIN_DIR := $(BUILD_DIR)/route_again
+route-again: $(RESULTS_DIR)/5_2_route.odb
+	@mkdir -p $(ROUTE_AGAIN_DIR)
+	ROUTE_AGAIN_DIR=$(ROUTE_AGAIN_DIR) $(OPENROAD) -log $(ROUTE_AGAIN_DIR)/route_again.log \
+	  $(SCRIPTS)/route_again.tcl > /dev/null
 
 # Repair on the extracted routed layout, with the repairs routed again
 eco: $(RESULTS_DIR)/5_3_eco.odb
