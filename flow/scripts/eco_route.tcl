@@ -116,6 +116,17 @@ if {!$full_route} {
   progress "[llength $split_nets] nets end on a pin at a gcell line, $destroyed wires taken off"
 }
 
+# Take the wires off the clock port nets
+# The in-place router loses a clock port's connection when it rips up a wire that reaches the off-grid port pin
+# (DRT-0206 on pclk in eco-4, route-4 and eco-1.1), so both port nets are routed again from their ports.
+if {!$full_route} {
+  set destroyed 0
+  foreach port {clk pclk} {
+    incr destroyed [unwire [[$block findBTerm $port] getNet]]
+  }
+  progress "$destroyed clock port nets taken off"
+}
+
 # Take the wires off the nets that stopped an earlier attempt
 set unwired {}
 if {!$full_route && [file exists $unwire_file]} {
