@@ -5,11 +5,11 @@ UGS integration guide
 The UGS block is delivered as one flat hard macro, ``ugs``, for the single instance on the SoC.
 It sits between the channel estimator, which drives its channel stream, and the precoder, which takes its group stream, and it is configured and read over APB.
 The ports and their behaviour are specified in *UGS interface*.
-This guide describes release 1.1 of ``ugs`` and gives you what you need to place, clock, constrain, test and power the block in your top level.
-Release 1.1 adds the ``GROUP_LIMIT`` register, which your driver must handle (see Group size).
+This guide describes release 1.2 of ``ugs`` and gives you what you need to place, clock, constrain, test and power the block in your top level.
+Release 1.1 added the ``GROUP_LIMIT`` register, which your driver must handle (see Group size), and release 1.2 changes what an APB access does around a reset (see Resets).
 
 The physical figures in this guide (outline, pins, timing, clocks, scan, IR drop and power) are those of release 1.0, from run route-5 (commit 91a5c2c, ``runs/route-5.rst``, ``runs/signoff.csv``), and each table names the report it is taken from.
-They have not yet been repeated for release 1.1.
+Release 1.2 is a new layout (run route-6), whose sign-off figures are in the README and ``runs/signoff.csv``. The tables of this guide have not yet been taken again from its reports.
 When a later run replaces route-5, rebuild the views and copy the new figures from the same reports.
 The timing of route-5 is summarized in ``runs/timing-route-5.rst``, which ``make runs-timing`` writes for each run.
 Every path that passes through an SRAM, and the power and IR drop, rest on the SRAMs' typical-only Liberty views and are estimates (see SRAM views).
@@ -303,7 +303,7 @@ Your assertion path therefore needs no timing relation to either clock.
 Each pin clears two reset synchronizers, one on each clock.
 The one on the pin's own clock resets that domain.
 The one on the other clock is the other domain's copy of the reset, and a two-flop synchronizer passes it to that domain's logic, which sees it change only at an edge of its own clock.
-The SDC bounds the path from the pin through that clear to the two-flop synchronizer to 1,111 ps as well, again with no hold check.
+The first stage of that synchronizer takes the cleared copy at any time against its clock, and STA does not time through the clear, so this path has no constraint of its own.
 The APB side uses its copy of ``rst_n`` to end transfers with ``apb_pslverr`` during a core reset and until the copy rises, at the fourth or fifth ``pclk`` edge after ``rst_n`` rises.
 The core uses its copy of ``presetn`` to take no request during an APB reset and to drop the response of an access that the reset cut short.
 Your driver should therefore start its first access at least five ``pclk`` periods after ``rst_n`` rises, or retry an access that ends with ``apb_pslverr`` (*UGS interface*, section Resets).
@@ -408,9 +408,9 @@ Bits [31:4] are ignored, so a driver that writes the group size itself (16 as 0x
 A core reset returns it to 15, and a reset of the APB domain alone keeps it.
 If the system uses a group size other than 16, the driver must write ``GROUP_LIMIT`` after every core reset, before the first set that must use it starts grouping.
 
-``ID`` reads 0x55475301 in releases 1.0 and 1.1.
+``ID`` reads 0x55475301 in releases 1.0, 1.1 and 1.2.
 To find out whether the block has ``GROUP_LIMIT``, read 0x01C.
-Release 1.1 answers without ``apb_pslverr``, and release 1.0 answers with it.
+Releases 1.1 and 1.2 answer without ``apb_pslverr``, and release 1.0 answers with it.
 
 At L = 15 the group stream is that of release 1.0, bit for bit and with the same cycle counts, so a precoder built for release 1.0 needs no change.
 At a lower L the frame format is unchanged, but a group holds at most L + 1 users and more users can be left unplaced.

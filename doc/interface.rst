@@ -5,9 +5,10 @@ UGS interface
 You load user sets into the block over the channel stream and receive each set's groups on the group stream, both on the core clock ``clk``.
 You configure the block, read its status and read its memories over APB on ``pclk``.
 Everything in this document is seen at the ports of ``ugs``, and the testbench checks it there.
-This document describes release 1.1 of ``ugs``.
-Release 1.1 adds the ``GROUP_LIMIT`` register at 0x01C, which sets the largest group size.
-At its reset value the group stream carries the frames of release 1.0, bit for bit and with the same timing, and the only change at the APB port is that 0x01C is now mapped.
+This document describes release 1.2 of ``ugs``.
+Release 1.1 added the ``GROUP_LIMIT`` register at 0x01C, which sets the largest group size.
+At its reset value the group stream carries the frames of release 1.0, bit for bit and with the same timing.
+Release 1.2 has the ports and registers of release 1.1, and changes how the register crossing meets a reset of either domain and when ``STATUS[1]`` is set (see Resets and Registers).
 
 Ports
 =====
@@ -360,9 +361,9 @@ A write of 16 (0x10) therefore sets L = 0 and gives groups of one user, without 
 No value removes the limit.
 For example, at L = 0 a 64-user set without conflicts and with equal PF metrics forms eight groups of one user (users 0 to 7) and leaves 56 users unplaced, with the header 0x00380840 and a frame of 31 words.
 
-``ID`` reads 0x55475301 in both releases.
+``ID`` reads 0x55475301 in every release.
 To tell release 1.1 from release 1.0, read 0x01C.
-Release 1.1 answers without ``apb_pslverr``, and release 1.0 answers with it.
+Releases 1.1 and 1.2 answer without ``apb_pslverr``, and release 1.0 answers with it.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,10 @@ A 64-user set is processed in fewer than 17,500 cycles of the 900 MHz core clock
 
 The block is built on ASAP7 as one flat level, ``ugs``, with about 69,000 standard cells and seven SRAM macros.
 The ports, stream formats, registers and the outcomes of collisions and resets are specified in *UGS interface*.
-This document describes release 1.1 of ``ugs``.
-Release 1.1 adds the group size limit L, and at L = 15 the group lists are those of release 1.0, bit for bit, with the same cycle counts.
-The testbench, synthesis and layout figures below come from runs of release 1.0 (bench-1, lanes-1, place-4 and route-5) and have not yet been repeated for release 1.1.
+This document describes release 1.2 of ``ugs``.
+Release 1.1 added the group size limit L, and at L = 15 the group lists are those of release 1.0, bit for bit, with the same cycle counts.
+Release 1.2 repairs the reset copies, the register crossing and ``STATUS[1]`` (see Clocks, resets and scan), and is a new layout of that RTL (run route-6).
+The testbench, synthesis and layout figures below come from runs of release 1.0 (bench-1, lanes-1, place-4 and route-5) unless another run is named, and the README gives release 1.2's.
 
 Units and data flow
 ===================
