@@ -5,13 +5,15 @@ UGS is the massive-MIMO user-grouping scheduler of a 64T64R baseband SoC, built 
 correlates every pair of channel vectors on eight complex multiply-accumulate lanes, flags pairs that are not
 close enough to orthogonal, ranks the users by their proportional-fair metric, places them into eight groups of
 up to L + 1 users (L in the GROUP_LIMIT register, 15 after reset), and sends the group lists on a 32-bit
-AXI4-Stream. It has about 70,000 standard cells and seven
-SRAM macros. The design is described in `doc/specification.rst` and its ports and registers in
+AXI4-Stream. It has about 69,000 standard cells and seven SRAM macros. The design is described in `doc/specification.rst` and its ports and registers in
 `doc/interface.rst`.
 
-<img src="runs/route.png" width="360" alt="Routed layout of ugs">
+<img src="runs/route-6.png" width="360" alt="Routed layout of ugs, release 1.2">
 
-**Status: release 1.0 and release 1.1, signed off.** Release 1.0 is built from commit 91a5c2c by run route-5
+**Status: releases 1.0, 1.1 and 1.2, signed off.** Release 1.2 repairs the reset copies, the register crossing
+and `STATUS[1]`, and is a new layout of that RTL, run route-6 (`runs/route-6.rst`): from an empty `build/`, the
+flow to GDS and the views, `make check-final` and its self-test, and `signoff run -j 8 --record signoff/ugs.toml`
+gave SIGNOFF PASS. Release 1.0 is built from commit 91a5c2c by run route-5
 (`runs/route-5.rst`). From an empty `build/`, `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record`
 gave SIGNOFF PASS, with every own check of `make check-final` passing and failing on its bad input in `make
 check-final-selftest`. Release 1.1 adds the GROUP_LIMIT register as a functional ECO on release 1.0's routed
@@ -19,8 +21,8 @@ layout, with every other cell held in place (SIGNOFF PASS in `signoff run -j 8 -
 
 ## Targets and results
 
-The table gives release 1.0's figures. They come from route-5 (commit 91a5c2c) unless the table names another run, and the sign-off figures match
-`runs/signoff.csv`. Any slack that reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM
+The table gives release 1.0's figures. They come from route-5 (commit 91a5c2c) unless the table names another run.
+Release 1.2's figures are in its section below, and its sign-off figures match `runs/signoff.csv`. Any slack that reaches an SRAM, and the power and IR drop, rest on the typical-only SRAM
 views and are estimates.
 
 | Target | Specification | Measured | Source |
@@ -44,6 +46,75 @@ views and are estimates.
 | LVS, antennas, grid, IR | clean | pass (the kit has no antenna rules; the SRAMs are black boxes) | route-5 |
 | Coverage | 90% of lines and branches | 99.66% lines, 99.41% branches | route-5 sign-off (bench-1) |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | route-5 sign-off (bench-1) |
+
+## Release 1.2
+
+Release 1.2 repairs three faults of release 1.1's RTL, each shown by a test that fails on release 1.1's RTL
+(`runs/crossing-1.rst`):
+
+- An APB reset while a `CORR_DATA` read waited on the correlation memory could hang the APB port until a second
+  APB reset. The core now arms on a low request in any state and drops the acknowledge of an access that an APB
+  reset overtook.
+- Each domain's copy of the other domain's reset, cleared at once by the raw reset, was read as data by flops of
+  the other domain, which near an edge could take it on different sides of that edge. Each copy now passes a
+  two-flop synchronizer, and after a core reset the core waits until it has seen the APB side's copy low.
+- `STATUS` read 0 in bits 1 to 3 for one cycle at the end of a correlation, and in bits 0 to 3 for one cycle at
+  its start. Bit 1 now covers a correlation from its launch until its slot is correlated.
+
+The repair is carried into the layout by a new run of the flow (route-6), not by an ECO, so the whole design is
+placed and routed again. Release 1.1's ECO scripts stay in `eco/` and run at commit 18c4a0f.
+
+**Release 1.2 is signed off.** On route-6's layout, `signoff run -j 8 --record signoff/ugs.toml` gave SIGNOFF
+PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and
+`runs/signoff.csv` is recorded from that run. `make check-final` and `make check-final-selftest` passed on the same
+layout. Setup, hold and cells are sign-off's; power and IR drop rest on the typical-only SRAM views and are
+estimates.
+
+| Figure | Release 1.1 (eco-1.1) | Release 1.2 (route-6) |
+|---|---|---|
+| Setup at SS, func | +33.9 ps | +67.2 ps |
+| Hold at FF, func and shift | +9.9 ps in both modes | +0.2 ps in both modes (an input port path, `s_axis_ch_tdata[40]`) |
+| Cells | 68,620 synthesized, 74,612 placed | 68,651 synthesized; placed, 74,537 logic cells and 3,967 taps, no fill (a new layout; the placed counts of releases 1.0 and 1.1 were not recounted this way) |
+| Cell area | 10,398.1 um2 | 10,391.6 um2 |
+| Wire length | 559,309 um | 541,481 um |
+| DRC | no router marker, 0 rule violations, 0 shorts, 0 opens; KLayout deck clean | no router marker, 0 rule violations, 0 shorts, 0 opens; KLayout deck clean |
+| Power | 53.9 mW (estimate) | 54.0 mW (estimate) |
+| IR drop | 0.70% VDD, 0.67% VSS (estimates) | 0.88% VDD, 0.61% VSS (estimates) |
+| Bench | 11 runs; 99.66% lines, 99.41% branches; mutants 28 of 30 and 17 of 20 | 12 runs; 99.83% lines, 99.61% branches; mutants 28 of 30 and 17 of 20 |
+| `set_cycles` | 16,914 | 16,914 |
+
+Closed in this release:
+
+- The three RTL repairs above, with their tests: `+test=resets` (108 APB resets in a waiting `CORR_DATA` read),
+  the new `+test=status` (a `STATUS` read in every clk cycle across the start and end of a correlation) and
+  `tests/reset_split/run.sh` (each reset with the first flop that samples the other domain's copy one edge late,
+  and its self-test on release 1.1's RTL), each failing on release 1.1's RTL (crossing-1).
+- Constraints and sign-off configuration: the new synchronizer from the APB side's copy back into `clk` is bounded
+  like the request (1,111 ps in `func`, 10 ns in `shift`) and listed as a crossing. The copies' own synchronizers
+  sample a flop of their own clock, and STA does not time through the clear, so they need no exception.
+- The flow's ECO stage routes in place with the `clk` and `pclk` port nets unwired first. route-6's ECO repaired
+  one slew violation on the extracted layout and routed it in place with no router marker (55 minutes on 8 threads, peak 27.9 GB).
+- `make eco` no longer runs release 1.1's ECO chain (the Makefile no longer includes `eco/eco.mk`).
+- The documents: reset copies, the crossing and `STATUS[1]` as the RTL does them, the lane range, the worst-case
+  interval (budget-1) and the other corrections of the specification and interface.
+- CI: `.ci/run` from a clean clone of commit 43216b6, as root with an empty HOME, passed its 11 checks in
+16 minutes, the reset split test and its self-test among them.
+
+Open in this release:
+
+- The integration guide's physical tables (pins, clock arrivals, port slacks, scan, IR drop) are still release
+  1.0's (route-5). Release 1.2's views are built by `make views`, but their figures were not copied into the guide.
+- Hold at FF is +0.2 ps in both modes, on the input port path from `s_axis_ch_tdata[40]` to
+  `u_loader.beat_data[40]`, which meets sign-off's bar (0 ps after the 8 ps hold uncertainty) with almost nothing to
+  spare. On the extracted layout before the ECO's route, hold at FF was +9.9 ps and setup at SS +29.8 ps. The ECO's
+  in-place route, which routed the `clk` and `pclk` port nets again from their ports, moved both (setup to +67.2 ps).
+  The loader's port registers now see `clk` up to +31.4 ps after the mean arrival at FF and +40.0 ps at SS (route-5:
+  +20.7 and +29.9 ps, `make check-final`), and the input budget's minimum delay of 0 ps counts from that mean, which
+  accounts for the thin margin. Why the port registers' arrivals spread further was not traced. A hold repair on the final layout would cost another in-place route
+  of about an hour, which this release did not take.
+- The router's in-place fault stands in `signoff/pending` (`tool:`). With both clock port nets unwired, route-6's
+  in-place ECO route ended with no marker. The in-place route of a routed layout with nothing changed, which stopped
+  with DRT-1231 on route-5's layout, is tried again on route-6's by `make route-again`.
 
 ## Release 1.1
 
@@ -153,15 +224,19 @@ Release 1.1 changes the RTL after the freeze for one reason, a change request fo
 GROUP_LIMIT register (0x01C) and the fit test that uses it (commit 4c457dc, `rtl/ugs_regs.sv`,
 `rtl/ugs_group.sv` and `rtl/ugs.sv`). The change was reviewed against the specification before the RTL was
 written, and the design review table lists the change (row C1) and each finding (rows G1 to G7). It is carried
-into the layout as an ECO (`runs/eco-1.1.rst`). A later RTL change needs a reason from a report, a review, a
-failing test or a change request, and is recorded in `runs/`.
+into the layout as an ECO (`runs/eco-1.1.rst`).
+
+Release 1.2 changes the RTL for three faults, each shown by a failing test (`runs/crossing-1.rst`): the reset
+copies and the register crossing (`rtl/ugs.sv`, `rtl/ugs_cdc.sv`) and `STATUS[1]` (`rtl/ugs_seq.sv`), commit
+75d7e1f. It is carried into a new layout (`runs/route-6.rst`). A later RTL change needs a reason from a report, a
+review, a failing test or a change request, and is recorded in `runs/`.
 
 ## Closure
 
 | Class | Before | After | Runs |
 |---|---|---|---|
 | Shift-mode timing in the flow | not timed; -47.0 ps at SS in sign-off (route-3) | timed and repaired after the tree and at global route; shift hold met in sign-off at every corner, worst +10.9 ps | shift-1, shift-2, route-4, route-5 |
-| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | in place: DRT-1231 with nothing changed (route-5), DRT-0206 on `pclk` with release 1.1's patch (eco-1.1). In a scratch session with every other wire held, the patch routes with no router marker in about 15 minutes a pass, but the sign-off routing check found corner-spacing violations against the held wiring (161, then 86 and 70 after releasing the held nets it names). A clean-up in place on the spliced layout, with both clock port nets unwired first (the router loses a clock port's connection when it rips up a wire that reaches the off-grid port pin), ends with no marker and passes sign-off's routing check; it adds a whole-die route of about 80 minutes | eco-4, route-4, route-5, eco-1.1 |
+| Incremental ECO route | DRT-1231 on an untouched SDFHx1 pin in every run | in place: DRT-1231 with nothing changed (route-5), DRT-0206 on `pclk` with release 1.1's patch (eco-1.1). In a scratch session with every other wire held, the patch routes with no router marker in about 15 minutes a pass, but the sign-off routing check found corner-spacing violations against the held wiring (161, then 86 and 70 after releasing the held nets it names). A clean-up in place on the spliced layout, with both clock port nets unwired first (the router loses a clock port's connection when it rips up a wire that reaches the off-grid port pin), ends with no marker and passes sign-off's routing check; it adds a whole-die route of about 80 minutes. The flow's own ECO stage now routes in place the same way: route-6's slew repair routed with no marker in 55 minutes | eco-4, route-4, route-5, eco-1.1, route-6 |
 | Reproducible synthesis | a different netlist on every build | one sha256 in eight builds, route-4 and route-5 (new machine); placement repeats (+85.65 ps) | synth-repro, route-4, route-5 |
 | Clock tree structure | 2,689 hold buffers at the tree | 820 with chains ordered by leaf (825 in route-5), setup +48.0 ps against +44.3; stray registers moved off branch nets | tree-1, route-4, route-5 |
 | Sign-off | SIGNOFF FAIL: shift hold (route-3), one clock pin slew at TT (route-4) | SIGNOFF PASS, `signoff/pending` holding only the router's `tool:` row (route-5) | route-3, route-4, route-5 |
@@ -200,8 +275,8 @@ No locked limit was found to misstate the requirements.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off, configured in
 `signoff/ugs.toml`), OpenROAD with its Python, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout
-0.30 (GDS), the z3 solver (its command, for the ECO plan), git (the ECO rebuilds release 1.0 from its commit),
-and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flow scripts' platform
+0.30 (GDS), the z3 solver (its command, for release 1.1's ECO plan), git (release 1.1's ECO rebuilds release 1.0
+from its commit, and the reset split self-test reads release 1.1's RTL from its commit), and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flow scripts' platform
 (`$FLOW_HOME/platforms/asap7`); no kit file is copied here. `build/` holds every result and is never committed.
 
 ### Building each release
@@ -209,9 +284,12 @@ and Python 3 with NumPy. The ASAP7 views are read in place from the OpenROAD flo
 | Release | How to build it | Sign-off |
 |---|---|---|
 | 1.0 | Check out commit 78182db (for example `git worktree add ../ugs-1.0 78182db`), then run `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record` there. | SIGNOFF PASS, route-5 |
-| 1.1 | Commit 18c4a0f (or a later one that changes no flow script, constraint or RTL): `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 (`--release` on 18c4a0f) |
+| 1.1 | Commit 18c4a0f: `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 (`--release` on 18c4a0f) |
+| 1.2 | The release commit named in section Release 1.2 (or a later one that changes no flow script, constraint or RTL): `make grt`, `make route`, then `make signoff SIGNOFF_FLAGS=--record`, from an empty `build/` (about 4 hours on 8 threads, the ECO stage's in-place route included). | SIGNOFF PASS, route-6 |
 
-The ECO of release 1.1 is one chain of make targets, each saving its database in `build/eco/results`:
+The ECO of release 1.1 is one chain of make targets in `eco/eco.mk`, each saving its database in
+`build/eco/results`. They run at commit 18c4a0f. Release 1.2 is a new layout, so later commits keep the ECO's
+scripts in `eco/` but no longer include `eco/eco.mk` in the Makefile, and CI does not run them.
 
 | Target | Stage |
 |---|---|
@@ -225,7 +303,6 @@ The ECO of release 1.1 is one chain of make targets, each saving its database in
 | `make eco-route-selftest` | the scratch route and the splice, each run on a bad input that it must fail (part of `make eco-check`) |
 | `eco/release_from_routing.py` | the held nets of a sign-off routing report, for `eco/release-1.1.nets` (a generated file) |
 | `python3 eco/frozen_except.py --plan build/eco/results/plan.json` | rewrites the `[frozen]` exceptions in `signoff/ugs.toml` from the plan (the list there is generated) |
-| `tests/limit_mutants/run.sh` | twelve mutants of the GROUP_LIMIT lines, each of which the bench must catch (and `--selftest`) |
 
 ### Tests
 
@@ -244,6 +321,10 @@ The ECO of release 1.1 is one chain of make targets, each saving its database in
 | `make lint` | Verilator lint at LANES 6, 7 and 8 |
 | `make lanes`, `make lanes-selftest` | the bench at LANES 6 and 7, which fails today on the scaled cycle targets (runs/lanes-1.rst) |
 | `tests/xcheck/run.sh` | four-state simulation in Icarus: no control output unknown after reset |
+| `tests/reset_split/run.sh` | each reset asserted with the first flop that samples the other domain's copy one edge late, then a transfer that must complete normally; `--selftest` runs it on release 1.1's RTL, where it must fail |
+| `tests/budget/run.sh` | the worst-case set interval at 6, 7 and 8 lanes (alike sets against staircase sets) |
+| `tests/limit_mutants/run.sh` | twelve mutants of the GROUP_LIMIT lines, each of which the bench must catch (and `--selftest`) |
+| `make route-again` | detailed route in place on the routed layout with nothing changed (the router's in-place ECO fault) |
 | `python3 model/ugs_model.py --selftest` | the reference model's own checks |
 
 On 8 threads, synthesis took 2 minutes, placement 17, the tree with its shift session 4, global route with its
