@@ -97,7 +97,9 @@ Sign-off
 
 ``signoff run -j 8 --record signoff/ugs.toml`` on the final layout gave SIGNOFF PASS, with 28 checks passed and
 frozen, antenna, rebuilt, levels, faults and record with nothing to judge. ``make check-final`` and ``make
-check-final-selftest`` passed. Timing is summarized in ``timing-route-6.rst``.
+check-final-selftest`` passed. Timing is summarized in ``timing-route-6.rst``. Release 1.2 is commit aa38efe, and
+``signoff run -j 8 signoff/ugs.toml --release`` on it gave SIGNOFF PASS with 29 checks passed, the record among
+them (20 of 20 figures equal to ``runs/signoff.csv``).
 
 .. code-block:: text
 

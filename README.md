@@ -67,7 +67,10 @@ placed and routed again. Release 1.1's ECO scripts stay in `eco/` and run at com
 **Release 1.2 is signed off.** On route-6's layout, `signoff run -j 8 --record signoff/ugs.toml` gave SIGNOFF
 PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and
 `runs/signoff.csv` is recorded from that run. `make check-final` and `make check-final-selftest` passed on the same
-layout. Setup, hold and cells are sign-off's; power and IR drop rest on the typical-only SRAM views and are
+layout. Release 1.2 is commit aa38efe: `signoff run -j 8 signoff/ugs.toml --release` on it gave SIGNOFF PASS with
+29 checks passed, the record of `runs/signoff.csv` among them (20 of 20 figures equal), and frozen, antenna,
+rebuilt, levels and faults had nothing to judge. The commits after aa38efe change only the documents and the run
+records. Setup, hold and cells are sign-off's; power and IR drop rest on the typical-only SRAM views and are
 estimates.
 
 | Figure | Release 1.1 (eco-1.1) | Release 1.2 (route-6) |
@@ -285,7 +288,7 @@ from its commit, and the reset split self-test reads release 1.1's RTL from its 
 |---|---|---|
 | 1.0 | Check out commit 78182db (for example `git worktree add ../ugs-1.0 78182db`), then run `make grt`, `make route` and `make signoff SIGNOFF_FLAGS=--record` there. | SIGNOFF PASS, route-5 |
 | 1.1 | Commit 18c4a0f: `make eco-signoff`. It rebuilds release 1.0 in `build/release-1.0` from commit 78182db (`make eco-start`, about 2.5 hours), checks its DEF against `eco/release-1.0.sha256`, then runs the ECO stages below (about 1 h 40 min to GDS), the own checks on the ECO's layout and `signoff run signoff/ugs.toml` (about 20 minutes). | SIGNOFF PASS, eco-1.1 (`--release` on 18c4a0f) |
-| 1.2 | The release commit named in section Release 1.2 (or a later one that changes no flow script, constraint or RTL): `make grt`, `make route`, then `make signoff SIGNOFF_FLAGS=--record`, from an empty `build/` (about 4 hours on 8 threads, the ECO stage's in-place route included). | SIGNOFF PASS, route-6 |
+| 1.2 | Commit aa38efe (or a later one that changes no flow script, constraint or RTL): `make grt`, `make route`, then `make signoff SIGNOFF_FLAGS=--record`, from an empty `build/` (about 4 hours on 8 threads, the ECO stage's in-place route included). | SIGNOFF PASS, route-6 (`--release` on aa38efe) |
 
 The ECO of release 1.1 is one chain of make targets in `eco/eco.mk`, each saving its database in
 `build/eco/results`. They run at commit 18c4a0f. Release 1.2 is a new layout, so later commits keep the ECO's
