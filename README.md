@@ -100,8 +100,9 @@ Closed in this release:
 - `make eco` no longer runs release 1.1's ECO chain (the Makefile no longer includes `eco/eco.mk`).
 - The documents: reset copies, the crossing and `STATUS[1]` as the RTL does them, the lane range, the worst-case
   interval (budget-1) and the other corrections of the specification and interface.
-- CI: `.ci/run` from a clean clone of commit 43216b6, as root with an empty HOME, passed its 11 checks in
-16 minutes, the reset split test and its self-test among them.
+- CI: `.ci/run` from a clean clone, as root with an empty HOME, passed its 11 checks on commit 43216b6 (16
+  minutes) and on the release commit aa38efe (33 minutes, run alongside the release sign-off), the reset split test
+  and its self-test among them.
 
 Open in this release:
 
