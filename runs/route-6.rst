@@ -145,3 +145,8 @@ arrival at FF and +40.0 ps at SS (route-5: +20.7 and +29.9 ps, within the 55.6 p
 budget's minimum delay of 0 ps counts from that mean, which accounts for the thin margin. Why their arrivals spread
 further was not traced. Setup rose by 37 ps over the
 same step. A second ECO for hold margin would cost another in-place route of about an hour and was not taken.
+
+``make route-again`` (a detailed route in place on ``5_2_route.odb`` with nothing changed, on 4 threads) was started
+to retry DRT-1231, which stopped the same experiment on route-5's layout ten minutes into its 0th iteration. A first
+start was stopped after 19 minutes to leave memory for the sign-off run, and a second after 29 minutes, with no
+router message past the guides, so that the release could land. The retry is not decided.

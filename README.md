@@ -118,7 +118,9 @@ Open in this release:
   of about an hour, which this release did not take.
 - The router's in-place fault stands in `signoff/pending` (`tool:`). With both clock port nets unwired, route-6's
   in-place ECO route ended with no marker. The in-place route of a routed layout with nothing changed, which stopped
-  with DRT-1231 on route-5's layout, is tried again on route-6's by `make route-again`.
+  with DRT-1231 on route-5's layout, was tried again on route-6's by `make route-again` (4 threads), and stopped
+  unfinished after 29 minutes, with no router message yet after the guides were read, to land this release. It is
+  not decided.
 
 ## Release 1.1
 
